@@ -1,0 +1,698 @@
+==========================
+Lazurite-CPS specification
+==========================
+
+1 Design
+========
+
+Lazurite-CPS is a flat digital block, ``lazurite``, in IHP SG13G2. It serves
+the four parallel receive lines of one receive ASIC in a contrast
+pulse-sequence ultrasound scanner. A contrast sequence fires three amplitude-
+and phase-coded pulses per line. Beamformed IQ of pulses 1 and 2 is stored in
+four SRAM macros. While pulse 2 arrives, a motion estimator correlates it with
+the stored pulse 1 over 32-sample segments and removes the known pulse code. A
+CORDIC then rotates the line's weights by the measured phase, c1 forward and
+c3 back, and stores the rotated coefficients in a fifth SRAM. While pulse 3
+arrives, every sample is combined as c1'·r1 + r2 + c3'·r3, rounded, saturated
+and sent to the uplink. A calibration sequence produces no output. Instead a
+least-squares solver sets the weights c1 and c3 of each line from it.
+
+The compute clock ``clk`` runs at 115 MHz (period 8.695 ns). The AHB-Lite port
+runs on the fabric clock ``hclk`` at 50 MHz, which is asynchronous to ``clk``.
+The ports, the stream protocols and the registers are specified in the
+Lazurite-CPS interface specification. This document covers the function, the
+arithmetic and the implementation plan.
+
+The parameter ``LANES`` (1 or 2) sets how many samples the datapath completes
+per cycle, and it is the only sizing parameter. The throughput is one sample
+per cycle per lane (115 MS/s per lane) during a burst. At ``LANES`` = 2 one
+beat is accepted every cycle, and at ``LANES`` = 1 one beat every two cycles.
+Both values build and work. The trial synthesis counts the cells at both
+values, and ``LANES`` is then set to the value whose count lies nearest
+33,000. The floorplan in section 8 is derived for the value chosen.
+
+2 Stream order and number formats
+=================================
+
+A sequence consists of pulse 1, pulse 2 and pulse 3. Each pulse delivers the
+four lines one after another in any line order. A line is 256 consecutive
+beats in sample order, and a beat carries two consecutive samples, so a line
+holds 512 samples. Beats carry no index. The mode of a sequence (imaging or
+calibration) is fixed when its first beat is taken. The tag rules, the
+dropping of beats that break the order and the recovery are part of the
+interface specification, section 2.
+
+A beat, an SRAM word and every internal 64-bit sample word have the layout
+below.
+
+=========  ===============================================
+Bits       Contents
+=========  ===============================================
+[15:0]     sample 0 (earlier), I
+[31:16]    sample 0, Q
+[47:32]    sample 1 (later), I
+[63:48]    sample 1, Q
+=========  ===============================================
+
+The number formats are fixed so that the units and the reference model agree.
+The table gives each format and the bound that sets its width.
+
+==============================  =====================  ==========================================
+Quantity                        Format                 Reason for the width
+==============================  =====================  ==========================================
+Sample I, Q                     16-bit two's compl.    stream format
+Weights c1, c3 per line         Q2.10, 12 bits         register format, range [-2, 2)
+Rotated c1', c3' per segment    Q3.13, 16 bits         a rotated weight reaches 2√2 = 2.83
+CORDIC weight registers         20 bits, Q.14          2.83 times the CORDIC gain 1.647 is 4.66
+CORDIC vector registers         20 bits                16 magnitude bits times the gain 1.647
+Segment correlation             40 bits                32 products of at most 2^31
+Calibration terms               33 bits                I² + Q² reaches 2^31
+Normal-equation sums            41 bits                256 terms of 2^31 reach 2^39
+Combiner sum                    35 bits                four products and r2·2^13 stay below 2^33
+Result I, Q                     16 bits                rounded half to even, saturated
+==============================  =====================  ==========================================
+
+3 Units and pipeline
+====================
+
+3.1 Units
+---------
+
+Each unit has its own module file below ``rtl/``, and the SRAMs, clock gates
+and synchronizers sit behind the wrappers ``sram_512x64``, ``sram_64x64``,
+``clock_gate``, ``synchronizer`` and ``reset_synchronizer``. The cell counts
+in the table are the plan's estimates at ``LANES`` = 1 and are replaced by the
+trial synthesis.
+
+=================================  ==================================================  ============
+Unit                               Function                                            Cells (est.)
+=================================  ==================================================  ============
+``ingress``                        input register, tag check, line and beat count,     600
+                                   output credit, ``bf_ready``
+``sequencer``                      expected pulse, lines done, mode, code shift        300
+``line_buffer``                    four ``sram_512x64``, read registers at the pins,   1,600
+                                   bank mux, operand isolation, hold buffers
+``motion_estimator``               complex multiply-accumulate of r2·conj(r1) per      4,700
+                                   lane, code removal per segment
+``cordic``                         quadrant step, 14 vectoring iterations with c1      4,500
+                                   and c3 rotated in lockstep, gain correction
+``coefficient_memory``             ``sram_64x64``, holding register, write buffer      200
+``combiner_lane`` (× ``LANES``)    eight exact radix-4 Booth multipliers, carry-save   7,500
+                                   sum, final add, round and saturate
+``solver``                         eight 41-bit accumulators, snapshot, sequential     6,500
+                                   2×2 complex solve with fixed-iteration reciprocal
+``egress``                         beat packing, skid buffer, ``up_*`` registers       500
+``ahb_bridge``, ``register_file``  AHB-Lite slave on ``hclk``, request and             1,500
+                                   acknowledge handshake, registers on ``clk``
+Total                                                                                  27,900
+=================================  ==================================================  ============
+
+At ``LANES`` = 2 the plan estimates about 40,000 cells.
+
+3.2 Pipeline and latency
+------------------------
+
+Edge E0 is the ``clk`` edge at which a beat is accepted (``bf_valid`` and
+``bf_ready`` high), and cycle cN is the cycle after edge EN. The table lists
+what each edge loads for a pulse-3 imaging beat at ``LANES`` = 2.
+
+=====  =========================================================================
+Edge   Registers loaded
+=====  =========================================================================
+E0     input register (data, line, pulse, beat index, mode)
+E1     macros take address, control and write data, r3 delay stage 1,
+       ``u_coef`` takes its address at a segment's first beat
+E2     read registers at the macro pins, r3 delay stage 2 and operand tags,
+       coefficient holding register
+E3     bank mux and isolation (combinational in c2), Booth encoding, partial
+       products, first compression
+E4     carry-save sum of the four products and r2 for I and for Q
+E5     final add at full width
+E6     ``up_data`` loads the rounded and saturated result, ``up_valid`` is set
+E7     output beat accepted with ``up_ready`` high
+=====  =========================================================================
+
+Latency is counted from the edge that accepts a sample's input beat to the
+edge that accepts its output beat with ``up_ready`` high. At ``LANES`` = 2
+both samples of a beat take one slot, so the latency is E7 - E0 = 7 cycles.
+At ``LANES`` = 1 the second sample takes the operand slot c3 instead of c2,
+every later stage follows one edge later, and the beat leaves at E8 with both
+samples, so the latency is 8 cycles for both samples. The bound is 9 cycles,
+so one register stage can be added where timing needs it. A second stage
+would break the bound at ``LANES`` = 1.
+
+The rounding and saturation are combinational from the E5 register, and the
+round-and-saturate register is the ``up_data`` register itself. The skid
+buffer sits beside that register, not behind it, so a stall adds no stage to
+the unstalled path.
+
+3.3 Output flow control
+-----------------------
+
+The pipeline from the input register to the egress never stalls. The ingress
+limits the pulse-3 imaging beats in flight instead, so that every beat that
+has been taken finds a place in the egress even when ``up_ready`` stays low.
+
+The egress holds ``OUT_DEPTH`` = 8 beats, the ``up_data`` register and a skid
+buffer of 7 entries. The ingress counts a pulse-3 imaging beat from the edge
+that takes it until the edge at which the uplink accepts its output beat. A
+beat may be accepted only if the count, including beats accepted at the same
+edge, stays at or below 8. Because ``bf_ready`` is a flip-flop, the decision
+is taken one cycle ahead. The offered tags are not known then, so ``bf_ready``
+is withheld whenever the expected pulse is 3 (or pulse 3 can start in the
+next cycle) in imaging mode and no credit is left.
+
+With ``up_ready`` held high a full-rate stream is never throttled. At
+``LANES`` = 2 a beat taken at E0 is released at E7, so after any edge the
+beats taken at the last seven edges are counted, and the eighth credit is free
+for the beat of the next edge. At ``LANES`` = 1 at most four beats are
+counted.
+
+The ``up_valid``, ``up_data``, ``up_line`` and ``up_last`` outputs are
+flip-flops. The raw ``up_ready`` port controls the load of these registers and
+the push and pop of the skid buffer, so a beat is transferred exactly at an
+edge where ``up_valid`` and ``up_ready`` are both high, and the registers hold
+while ``up_valid`` is high and ``up_ready`` is low. A registered copy of
+``up_ready`` cannot serve here. The output register must load the next beat
+or hold the current one at the very edge at which ``up_ready`` is sampled, and
+a copy that is one cycle late would repeat or lose a beat at every change of
+``up_ready``. No other register sees ``up_ready``, and the upstream flow
+control uses the output credit counted in the ingress. The timing budget of
+this path is given in section 9.
+
+4 Memories and address map
+==========================
+
+The five macros are the PDK's single-port SRAMs, used through the wrappers
+with ``A_DLY`` tied to 1, the BIST inputs to 0 and the bit mask to all ones.
+Each 512×64 macro holds one pulse of two lines, so pulse 3 reads r1 and r2
+from two different macros in the same cycle, and pulse 2 writes one macro
+while the motion estimator reads another. The instances and their address
+maps are listed below.
+
+============  ===============================  ===========================  ==========================
+Instance      Macro                            Contents                     Address
+============  ===============================  ===========================  ==========================
+``u_buf0``    RM_IHPSG13_1P_512x64_c2_bm_bist  pulse 1, lines 0 and 1       {line[0], beat[7:0]}
+``u_buf1``    RM_IHPSG13_1P_512x64_c2_bm_bist  pulse 1, lines 2 and 3       {line[0], beat[7:0]}
+``u_buf2``    RM_IHPSG13_1P_512x64_c2_bm_bist  pulse 2, lines 0 and 1       {line[0], beat[7:0]}
+``u_buf3``    RM_IHPSG13_1P_512x64_c2_bm_bist  pulse 2, lines 2 and 3       {line[0], beat[7:0]}
+``u_coef``    RM_IHPSG13_1P_64x64_c2_bm_bist   c1', c3' per line, segment   {line[1:0], segment[3:0]}
+============  ===============================  ===========================  ==========================
+
+Each line-buffer wrapper holds its macro as instance ``u_macro``. The accesses
+of a taken beat are driven in c0 from the input register and taken by the
+macros at E1, as the table shows.
+
+=============  ===========================================  ==============================================
+Pulse          Imaging                                      Calibration
+=============  ===========================================  ==============================================
+1              write the pulse-1 macro of the line          same
+2              write the pulse-2 macro, read the pulse-1    write the pulse-2 macro
+               macro of the line (motion estimator)
+3              read the pulse-1 and pulse-2 macros          same
+=============  ===========================================  ==============================================
+
+Read data leaves a 512×64 macro 6.4 to 6.7 ns after the clock at the slow
+corner, so it goes into a register at the macro pins with no logic in front.
+The bank mux follows that register.
+
+A ``u_coef`` word holds c1'.re in [15:0], c1'.im in [31:16], c3'.re in
+[47:32] and c3'.im in [63:48], each in Q3.13. The memory is read once per
+segment. In c0 of a pulse-3 imaging beat whose beat index has bits [3:0] equal
+to 0, address {line, beat[7:4]} is driven, and the word is registered into a
+64-bit holding register at E2. The holding register is used from c2 until the
+next segment's word replaces it. The CORDIC writes one word per segment
+through a one-entry buffer, which writes the macro in the first cycle in which
+no read is issued. A read and a write therefore never meet on the macro, even
+when pulse 3 starts in the cycle after pulse 2 ends. At most one write arrives
+per 16 cycles.
+
+A segment's coefficient is read by pulse 3 no earlier than 241 cycles after
+the edge that accepted the segment's last pulse-2 beat (``LANES`` = 2, the
+same line ending pulse 2 and opening pulse 3). The motion estimator, the
+CORDIC and the write buffer must therefore place each word in ``u_coef``
+within 240 cycles of that edge.
+
+The register map of the AHB-Lite port is given in the interface
+specification, section 5.
+
+5 Arithmetic
+============
+
+This section is normative and bit-exact. The reference model
+``model/lazurite_model.py`` implements it, and outputs, weights and
+coefficients of the RTL must equal the model's. Shifts written ``>>`` are
+arithmetic and round toward minus infinity. ``bitlen(v)`` is the number of
+bits of the unsigned magnitude of v.
+
+5.1 Motion estimate and code removal
+------------------------------------
+
+For every sample slot of an imaging pulse-2 beat, the motion estimator forms
+the exact product of the pulse-2 sample r2 and the conjugate of the stored
+pulse-1 sample r1::
+
+    re = I2*I1 + Q2*Q1
+    im = Q2*I1 - I2*Q1
+
+A segment is 32 samples, that is 16 beats (beat[7:4] is the segment number).
+The 40-bit accumulators sum all 32 products of a segment. At ``LANES`` = 2
+both lanes' products are added in one cycle. The accumulate register and its
+clear mux close in one cycle.
+
+At the end of a segment the sum (x, y) is multiplied by e^(-j·s·90°), where
+s = (code_p2 - code_p1) mod 4 is latched from the CODE register when the
+sequence starts:
+
+=====  ============
+s      Result
+=====  ============
+0      (x, y)
+1      (y, -x)
+2      (-x, -y)
+3      (-y, x)
+=====  ============
+
+The result goes to the CORDIC with its line and segment number. A segment ends
+every 16 cycles at ``LANES`` = 2 and every 32 cycles at ``LANES`` = 1. The
+latency of this stage is fixed and free within the bound of section 4.
+
+5.2 CORDIC
+----------
+
+The CORDIC takes the correlation (x, y) of segment s of line L and the weights
+c1, c3 of line L (Q2.10) and produces one coefficient word for address
+{L, s}. The steps are:
+
+1. Zero correlation. If x = 0 and y = 0, then c1' = c1 << 3 and
+   c3' = c3 << 3 (exact in Q3.13), and the remaining steps are skipped.
+2. Internal weights. a1 = c1 << 4 and a3 = c3 << 4 per component (14
+   fraction bits, 20-bit registers).
+3. Quadrant step. If x < 0 and y >= 0, then (x, y) becomes (y, -x), a1 is
+   rotated by +90° ((re, im) becomes (-im, re)) and a3 by -90° ((re, im)
+   becomes (im, -re)). If x < 0 and y < 0, then (x, y) becomes (-y, x), a1 is
+   rotated by -90° and a3 by +90°. Afterwards x >= 0, and the remaining angle
+   lies within ±90°, inside the ±99.9° that 14 iterations cover.
+4. Normalization. n = max(bitlen(x), bitlen(y)). If n > 16, x and y are
+   shifted right by n - 16, otherwise left by 16 - n.
+5. Vectoring, for i = 0 to 13, with every right-hand side taken from before
+   the iteration::
+
+       if y >= 0:
+           x, y   = x + (y >> i), y - (x >> i)
+           a1.re, a1.im = a1.re - (a1.im >> i), a1.im + (a1.re >> i)
+           a3.re, a3.im = a3.re + (a3.im >> i), a3.im - (a3.re >> i)
+       else:
+           x, y   = x - (y >> i), y + (x >> i)
+           a1.re, a1.im = a1.re + (a1.im >> i), a1.im - (a1.re >> i)
+           a3.re, a3.im = a3.re - (a3.im >> i), a3.im + (a3.re >> i)
+
+6. Gain correction. With G = 39797 = round(2^16 / Π(i<14) √(1 + 2^-2i)),
+   each of the four components v gives (v·G + 2^16) >> 17, saturated to
+   [-32768, 32767].
+7. The word {c3'.im, c3'.re, c1'.im, c1'.re} is written to ``u_coef``.
+
+The vectoring drives y to zero, so a1 turns by the angle of (x, y) and a3 by
+its negative. The iteration loop must accept a new segment every 16 cycles
+(the ``LANES`` = 2 rate). Code removal and gain correction are pipeline stages
+outside the loop.
+
+5.3 Combiner
+------------
+
+For every sample slot of an imaging pulse-3 beat, with r1, r2 and r3 the
+pulse-1, pulse-2 and pulse-3 samples and (c1r, c1i, c3r, c3i) the segment's
+coefficient word, the lane forms the exact sums::
+
+    re = c1r*I1 - c1i*Q1 + c3r*I3 - c3i*Q3 + (I2 << 13)
+    im = c1r*Q1 + c1i*I1 + c3r*Q3 + c3i*I3 + (Q2 << 13)
+
+The eight products are full 32-bit products of exact radix-4 Booth
+multipliers. Truncated or approximate variants are not allowed. Each sum is
+divided by 2^13 with rounding to nearest and ties to even, then saturated to
+[-32768, 32767]. Result I and Q form the output sample in the beat layout of
+section 2.
+
+5.4 Calibration products
+------------------------
+
+In a calibration pulse 3 only the first sample of each beat is used, that is
+every second sample. From its r1, r2 and r3 two sets of four 33-bit terms are
+formed with the same eight multipliers:
+
+====  =====================  =====================
+Term  Set A                  Set B
+====  =====================  =====================
+0     I1*I1 + Q1*Q1          I1*I2 + Q1*Q2
+1     I3*I3 + Q3*Q3          I1*Q2 - Q1*I2
+2     I1*I3 + Q1*Q3          I3*I2 + Q3*Q2
+3     I1*Q3 - Q1*I3          I3*Q2 - Q3*I2
+====  =====================  =====================
+
+Set A is r1·conj(r1), r3·conj(r3) and conj(r1)·r3, and set B is conj(r1)·r2 and
+conj(r3)·r2. At ``LANES`` = 2 lane 0 forms set A and lane 1 forms set B in the
+same cycle. At ``LANES`` = 1 the lane forms set A in the first cycle of the
+beat and set B in the second.
+
+5.5 Least-squares solve
+-----------------------
+
+The solver keeps eight 41-bit sums over the 256 used samples of a line: P, Q,
+Xr, Xi from set A and Ur, Ui, Vr, Vi from set B. Beat 0 loads the sums, and
+every later beat adds to them. The weights minimize the squared magnitude of
+c1·r1 + r2 + c3·r3 summed over the line, which gives the normal equations
+P·c1 + X·c3 = -U and conj(X)·c1 + Q·c3 = -V. After the set-B terms of beat 255, the sums are copied
+to a snapshot and solved with one shared multiplier:
+
+1. m = max(bitlen) over the eight sums, sh = max(0, m - 23), and every sum is
+   shifted right by sh, giving p, q, xr, xi, ur, ui, vr, vi.
+2. The determinant and numerators are::
+
+       D   = p*q - xr*xr - xi*xi
+       N1r = xr*vr - xi*vi - q*ur
+       N1i = xr*vi + xi*vr - q*ui
+       N3r = xr*ur + xi*ui - p*vr
+       N3i = xr*ui - xi*ur - p*vi
+
+3. If D <= 0, the line is marked singular and its weights are kept.
+   Otherwise the singular mark is cleared and the steps below follow.
+4. Reciprocal. e = bitlen(D), md = D << (24 - e) if e <= 24, else
+   md = D >> (e - 24), so md lies in [2^23, 2^24). Then::
+
+       y = 11842741 - ((7895160 * md) >> 24)
+       repeat 3 times:
+           t = (md * y) >> 24
+           y = (y * (2^23 - t)) >> 22
+
+   The seed is 48/17 - 32/17·m in Q2.22 (11842741 = round(48/17·2^22),
+   7895160 = round(32/17·2^22)), and each Newton step doubles the correct
+   bits.
+5. Each numerator N gives w = (N·y + 2^(11+e)) >> (12 + e), saturated to
+   [-2048, 2047]. Then c1 = (N1r, N1i) and c3 = (N3r, N3i) in Q2.10.
+6. The line's weights are replaced as one 48-bit value, and the line is marked
+   as solved (also when it was found singular).
+
+The solve of a line must end before the set-B terms of the next line's beat
+255 arrive, which is 256 cycles later at ``LANES`` = 2. The weight registers
+reset to c1 = c3 = 1.0 (re 1024, im 0) for every line.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks and modes
+--------------------
+
+The modes below are those that the constraints and the sign-off limits use.
+
+========  ======================  =====================  ===============================
+Mode      ``clk``                 ``hclk``               Case analysis
+========  ======================  =====================  ===============================
+func      8.695 ns, setup         20 ns, setup           ``scan_en`` = 0,
+          uncertainty 0.26 ns     uncertainty 0.6 ns     ``scan_mode`` = 0
+shift     40 ns                   40 ns                  ``scan_en`` = 1,
+                                                         ``scan_mode`` = 1
+========  ======================  =====================  ===============================
+
+Hold uncertainty is 0.05 ns on both clocks, and OCV is 5% early and late. Scan
+uses 8 chains, one for the ``hclk`` domain and seven balanced chains for
+``clk``, and no chain ends on the first stage of a synchronizer. In scan mode
+the reset synchronizer outputs are bypassed by their reset inputs, and every
+clock gate is enabled by ``scan_en``.
+
+6.2 Clock-domain crossing
+-------------------------
+
+The bridge and the register file exchange one access at a time with a
+four-phase handshake. The bridge loads the word address (``haddr[11:2]``), the
+write flag and the write data into its crossing registers and raises
+``xfer_req``. The register file synchronizes the request with a two-stage
+``synchronizer``, performs the access once, loads the read data into
+``xfer_rdata`` and raises ``xfer_ack``. The bridge synchronizes the
+acknowledge, returns the response and lowers the request, and the register
+file then lowers the acknowledge. A following access raises the request only
+after the synchronized acknowledge is low.
+
+The crossing registers (address, write flag and write data on ``hclk``, read
+data on ``clk``) have no reset, and each is held stable until the other side
+has finished with it. The bridge changes its registers only after it has seen
+the acknowledge of the previous access, and the register file loads
+``xfer_rdata`` only on an access strobe, which needs a new request. Each load
+enable comes from flip-flops or is gated by the domain's own reset, so a reset
+can only lower it and never starts a load. A reset of one domain alone, at any moment,
+therefore leaves every crossing register with either its old or its new
+complete value. Together with the minimum reset lengths of section 6.3 this
+means that no mixed address, write data or read data is ever used.
+
+Every crossing path, including the paths into synchronizers, is constrained
+with a maximum delay of at most 8.0 ns (the specification's limit) and no hold
+check. The data is used no earlier than two ``clk`` edges after the first
+synchronizer stage has seen the request, and two ``hclk`` edges after it has
+seen the acknowledge, so 8.0 ns leaves it settled with margin.
+
+6.3 Resets
+----------
+
+Each domain has its own reset. Both are asserted asynchronously and must be
+held low for the minimum length given in the table.
+
+===========  ==========  ==================================================  ===========
+Reset        Domain      Release                                             Minimum low
+===========  ==========  ==================================================  ===========
+``rst_n``    ``clk``     through a two-stage ``reset_synchronizer`` on       100 ns
+                         ``clk``, and a second one on ``hclk`` that tells
+                         the bridge that the compute domain is in reset
+``hresetn``  ``hclk``    directly on the bridge's control registers, timed   100 ns
+                         as recovery and removal against ``hclk``
+===========  ==========  ==================================================  ===========
+
+The fabric releases ``hresetn`` on an ``hclk`` edge, as AHB-Lite systems do,
+so no synchronizer is placed on it. A synchronizer would hold the bridge in
+reset for two cycles after the bus may start a transfer, and that transfer
+would be lost. In the compute domain the control registers (valid bits,
+counters, state) have an asynchronous reset. The wide datapath registers have
+none, and nothing observable depends on them before valid data has reached
+them.
+
+The minimum lengths are derived from the handshake, because the asynchronous
+assertion needs no clock edge.
+
+* ``rst_n``. The bridge sees the compute reset at the first ``hclk`` edge
+  after ``rst_n`` falls and drops an outstanding request at the next one, at
+  most 40 ns later. The request must be low before the compute domain leaves
+  reset, or the register file would perform the access a second time. The
+  compute domain leaves reset two ``clk`` edges after the release, so any low
+  time above 40 ns suffices, and 100 ns leaves a margin of more than two
+  ``hclk`` cycles.
+* ``hresetn``. The request falls at once. The register file needs two ``clk``
+  edges to see it low and one more to lower the acknowledge, about 35 ns with
+  the phase offset. The bridge's acknowledge synchronizer restarts from 0 at
+  the release, so the acknowledge must already be low then, or the next access
+  would be answered before it is performed. 100 ns covers the 35 ns nearly
+  three times, and it keeps the crossing registers unchanged until the
+  register file has finished any access in flight.
+
+A reset of the compute domain alone (``rst_n`` low, ``hresetn`` high) returns
+the compute domain to idle. The sequence state returns to pulse 1 with no
+lines done, no sequence active, imaging mode and no calibration pending. The
+weights return to their reset values, and the CODE, TAGERR and status bits
+are cleared. Beats and output beats in flight are lost, the output credit
+returns to 8 and ``bf_ready`` and ``up_valid`` are low. The SRAM contents are
+kept but are not used before they are written again. The bridge answers an
+access in flight whose acknowledge it has not yet seen, and every new access,
+with an ERROR response until it sees the compute domain out of reset. An
+access whose acknowledge it has already seen ends OKAY, because it was
+performed before the reset.
+
+A reset of the bus domain alone (``hresetn`` low, ``rst_n`` high) returns the
+bridge to idle with ``ahb_hreadyout`` high, ``ahb_hresp`` low and no request
+raised. The compute domain continues without a break, and its registers,
+streams and sequence state are kept. An access in flight is abandoned, and a
+write in flight takes effect once or not at all.
+
+7 Power
+=======
+
+7.1 Clock gating
+----------------
+
+Clock gating uses the PDK's ``sg13g2_slgcp_1`` behind the ``clock_gate``
+wrapper, with ``test_enable`` tied to ``scan_en``. There are two levels. A
+unit gate at the top of each unit's subtree stops the whole unit while it has
+no work, with enable = (upstream valid work for the unit) or (the unit's own
+busy flag). Stage gates below it on the register banks follow that stage's
+valid. The design must behave exactly the same if every clock gate were
+replaced by a wire, so a register behind a gate never needs an edge while its
+gate is closed. Equivalence checking proves the gates as enables.
+
+The table lists the gates and their enables.
+
+==============================  =====  =================================================
+Gate                            Level  Enable
+==============================  =====  =================================================
+each unit's subtree             1      upstream valid work or the unit's busy flag
+input register                  2      beat taken
+read registers, per macro       2      read issued one cycle earlier
+r3 delay and operand registers  2      stage valid
+lane stages E3 to E5            2      stage valid (imaging or calibration)
+egress                          1      lane result valid, ``up_valid`` or skid not empty
+skid buffer entries             2      push
+register file                   1      synchronized request activity or status event
+bridge (``hclk``)               1      ``ahb_hsel``, access outstanding or response driven
+==============================  =====  =================================================
+
+The sequencer, the ingress control, the request synchronizer of the register
+file, the acknowledge synchronizer and both reset synchronizers are never
+gated. The request synchronizer must run while the register file's gate is
+closed, because its output is what opens that gate. The bridge's gate stays
+enabled while ``ahb_hsel`` is high, while an access is outstanding (a request
+is pending or raised) and while a response is driven. AHB-Lite lets a master
+lower ``ahb_hsel`` in the data phase, and a gate that followed ``ahb_hsel``
+alone would stop the bridge with ``ahb_hreadyout`` low and hang the bus.
+
+7.2 Operand isolation
+---------------------
+
+The lane operands r1, r2 and r3 are forced to zero unless the slot is valid
+and its pulse is 3. The motion estimator's operands are forced to zero unless
+the slot is valid, its pulse is 2 and the sequence is in imaging mode. The
+isolation sits at the bank mux output. The lane inputs therefore stay at zero
+while the motion estimator uses the shared pulse-1 read registers, and the
+motion estimator inputs stay at zero during pulse 3.
+
+7.3 Load definitions and targets
+--------------------------------
+
+Idle standard-cell power must be at most 15% of full-load power, and half load
+at most 60%. The loads are defined as follows.
+
+* Full load is back-to-back imaging sequences at full rate with ``up_ready``
+  high.
+* Half load is the same traffic for half of the time, in bursts of whole
+  sequences.
+* Idle is both clocks running, no beat offered and no bus access.
+
+The ratios are computed on the routed netlist with extracted parasitics at the
+typical corner, from the activity of the three bench runs ``test=workload``,
+``test=half`` and ``test=idle``, with macro power left out. At idle only the
+tree above the unit gates, the sequencer, the ingress control and the
+synchronizers are clocked. Without the unit gates the plan estimated the idle
+floor at about 37% of full load.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+Utilization is defined as the standard-cell area of the scan-inserted
+synthesized netlist plus the macro area, over the core area, as OpenROAD's
+floorplan counts it. The starting utilization is 53%. The die is the core plus
+a margin of 20 um on every side, which leaves room for the pins and for the
+tracks that lead from them into the core, and the die is 1.5 times as wide as
+tall. With a die height H and margin m the core area is
+(1.5·H - 2m)·(H - 2m), which is solved for H.
+
+The macro area is 650,900 um² (four 784.48 × 191.34 um and one 784.48 ×
+64.36 um). The utilization reported at sign-off counts the cells after clock
+tree synthesis and repair, so it reads 3 to 5 points higher and is recorded
+as a result, not held to 53%.
+
+The table derives the outline from the plan's cell-area estimates. The row for
+the chosen ``LANES`` is completed by the trial synthesis.
+
++-------------------------------+-------------+-----------+------------------+------------------+
+| Case                          | Cell area   | Core area | Core (W × H)     | Die (W × H)      |
++===============================+=============+===========+==================+==================+
+| ``LANES`` = 1, plan estimate  | 560,000 um² | 2.285 mm² | 1,861 × 1,228 um | 1,901 × 1,268 um |
++-------------------------------+-------------+-----------+------------------+------------------+
+| ``LANES`` = 2, plan estimate  | 800,000 um² | 2.738 mm² | 2,036 × 1,344 um | 2,076 × 1,384 um |
++-------------------------------+-------------+-----------+------------------+------------------+
+| ``LANES`` chosen              | to be set from the trial synthesis                            |
++-------------------------------+-------------+-----------+------------------+------------------+
+
+The outline is fixed at RTL freeze and held by the floorplan check in CI
+(utilization, outline, aspect ratio, keep-outs, pin sides, macro orientation).
+
+8.2 Placement
+-------------
+
+The data flows from west to east. A strip about 150 um wide along the west
+edge holds the ingress. The four 512×64 macros form a column beside it, from
+the north edge down. ``u_buf0`` (orientation N, pins south) and ``u_buf1``
+(FS, pins north) face each other across channel C1, and ``u_buf2`` (N) and
+``u_buf3`` (FS) face each other across channel C2. Each channel is about 80 um
+tall and holds that pair's write data, addresses, read registers, bank mux and
+hold buffers, bit-aligned under the pins. The column with both channels is
+4 × 191.34 + 2 × 80 = 925 um tall, which leaves about 300 um of the 1,228 um
+core height (``LANES`` = 1 estimate) below it for the register file, the AHB
+bridge and the synchronizers, next to the AHB pins.
+
+The east region holds ``u_coef`` along the north edge (N, pins south), the
+motion estimator and CORDIC below it at the height of C1, the lanes between C1
+and C2, the egress against the east edge and the solver to the south. Its
+width, 1,861 - 150 - 784 = 927 um at the ``LANES`` = 1 estimate, takes the
+784 um wide ``u_coef``.
+
+8.3 Pins, layers and power grid
+-------------------------------
+
+The beamformer pins lie on the west edge between the two channels. The
+uplink pins lie on the east edge beside the egress. AHB-Lite, scan, clock and
+reset pins lie on the south edge, with ``clk`` below the centre of the
+register population.
+
+Signals route on Metal2 to Metal5. The grid uses Metal1 rails, Metal5 straps
+across every macro's Metal4 supply pins, and TopMetal1 stripes that carry the
+block's supply pins. TopMetal2 belongs to the chip and is not used. Static IR
+drop must stay within 3% on each rail.
+
+8.4 Clock tree
+--------------
+
+The ``clk`` tree must have at most 2.7 ns insertion delay and 0.6 ns skew over
+every register and macro clock pin at every corner. Its budget at the slow
+corner holds both gate levels, about 0.4 ns each. The tree builder buffers
+below each clock gate so that no gate drives more than the 150 ps clock-pin
+slew limit allows (about six flip-flops and short wire at the typical corner).
+IHP's fanout limit of 8 applies to the tree as well.
+
+9 Timing budgets
+================
+
+Port delays count from the mean clock arrival at the port registers, so the
+insertion delay does not take from them, and the port registers are placed
+next to their pins. Every port output comes straight from a flip-flop, and no
+path runs from an input port to an output port. The budgets below are the
+clock period less the external delay and the setup uncertainty, before the
+register's own setup time and OCV.
+
+==================================  ==============  =======================================
+Path                                Budget          Derivation
+==================================  ==============  =======================================
+``bf_*`` inputs to input register   4.94 ns         8.695 - 3.5 - 0.26
+``bf_ready`` to port                4.94 ns         8.695 - 3.5 - 0.26
+``up_ready`` to egress registers    4.14 ns         8.695 - 4.3 - 0.26
+``up_*`` outputs to port            4.14 ns         8.695 - 4.3 - 0.26
+``ahb_*`` inputs and outputs        10.4 ns         20 - 9 - 0.6
+``hresetn`` recovery and removal    10.4 ns         20 - 9 - 0.6
+512×64 read data to read register   about 1.2 ns    8.695 - 0.26 - 1.05 × 6.7 = 1.40, less
+                                                    setup and clock-path derating
+64×64 read data to holding reg.     about 2.6 ns    8.695 - 0.26 - 1.05 × 5.3 = 2.87, less
+                                                    setup and clock-path derating
+clock-domain crossings              8.0 ns          maximum delay, section 6.2
+==================================  ==============  =======================================
+
+The ``up_ready`` path drives the load and select of about 70 egress
+flip-flops and the skid buffer pointers, so the egress sits against the east
+edge and ``up_ready`` is buffered as a tree from its pin.
+
+The macro inputs have hold times of about 0.85 ns (address and control) and
+1.05 ns (write data) at the slow corner, and 0.41 ns for write data at the
+fast corner against a clock-to-output of about 0.33 ns. About two delay cells
+per input bit are expected, that is about 700 cells for the 377 macro inputs.
+They are counted in ``line_buffer`` and placed in the channels.
+
+The macro delays and hold times are read from the macros' Liberty tables,
+which are abstract models without a characterization of this design's
+layout, so every figure in this section that rests on them is an estimate.

@@ -1,0 +1,311 @@
+// =============================================================================
+// motion_estimator.sv  Segment correlation of pulse 2 against pulse 1
+// =============================================================================
+
+module motion_estimator #(
+  parameter int LANES = 1
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                op_valid,
+  input  logic                op_phase,
+  input  logic [1:0]          op_pulse,
+  input  logic [1:0]          op_line,
+  input  logic [7:0]          op_beat,
+  input  logic                op_cal,
+  input  logic [LANES*32-1:0] motion_r1,
+  input  logic [LANES*32-1:0] motion_r2,
+  input  logic [1:0]          seq_code_shift,
+
+  output logic                corr_valid,
+  output logic [39:0]         corr_i,
+  output logic [39:0]         corr_q,
+  output logic [1:0]          corr_line,
+  output logic [3:0]          corr_segment
+);
+
+  // Sum of all lanes' products of one slot, exact in two's complement
+  localparam int   WIDTH       = 32 + LANES;
+  localparam logic FINAL_PHASE = 1'(LANES == 1);
+
+  typedef struct packed {
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+  } carry_save_t;
+
+  function automatic carry_save_t compress(logic [WIDTH-1:0] a, logic [WIDTH-1:0] b,
+                                           logic [WIDTH-1:0] c);
+    carry_save_t result;
+    result.sum   = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Slot decode
+  // ---------------------------------------------------------------------------
+
+  logic slot_valid;
+  logic slot_first;
+  logic slot_last;
+
+  assign slot_valid = op_valid & (op_pulse == 2'd2) & ~op_cal;
+  assign slot_first = (op_beat[3:0] == 4'd0) & ~op_phase;
+  assign slot_last  = (op_beat[3:0] == 4'd15) & (op_phase == FINAL_PHASE);
+
+  // ---------------------------------------------------------------------------
+  // Unit clock
+  // ---------------------------------------------------------------------------
+
+  logic product_valid;
+  logic sum_valid;
+  logic segment_done;
+  logic unit_enable;
+  logic unit_clk;
+
+  assign unit_enable = slot_valid | product_valid | sum_valid | segment_done | corr_valid;
+
+  clock_gate u_unit_gate (
+    .clk         (clk),
+    .enable      (unit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Control pipeline
+  // ---------------------------------------------------------------------------
+
+  logic product_first;
+  logic product_last;
+  logic sum_first;
+  logic sum_last;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last  <= 1'b0;
+      sum_valid     <= 1'b0;
+      sum_first     <= 1'b0;
+      sum_last      <= 1'b0;
+      segment_done  <= 1'b0;
+      corr_valid    <= 1'b0;
+    end else begin
+      product_valid <= slot_valid;
+      product_first <= slot_valid & slot_first;
+      product_last  <= slot_valid & slot_last;
+      sum_valid     <= product_valid;
+      sum_first     <= product_first;
+      sum_last      <= product_last;
+      segment_done  <= sum_last;
+      corr_valid    <= segment_done;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Products r2 * conj(r1)
+  // ---------------------------------------------------------------------------
+
+  // The multipliers encode r2, so the subtracted term of the imaginary part
+  // negates Booth digits instead of the operand
+  carry_save_t real_part [LANES];
+  carry_save_t imag_part [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [15:0]      i1;
+    logic [15:0]      q1;
+    logic [15:0]      i2;
+    logic [15:0]      q2;
+    logic [WIDTH-1:0] ii_sum;
+    logic [WIDTH-1:0] ii_carry;
+    logic [WIDTH-1:0] qq_sum;
+    logic [WIDTH-1:0] qq_carry;
+    logic [WIDTH-1:0] qi_sum;
+    logic [WIDTH-1:0] qi_carry;
+    logic [WIDTH-1:0] iq_sum;
+    logic [WIDTH-1:0] iq_carry;
+    carry_save_t      real_partial;
+    carry_save_t      imag_partial;
+
+    assign i1 = motion_r1[lane*32 +: 16];
+    assign q1 = motion_r1[lane*32+16 +: 16];
+    assign i2 = motion_r2[lane*32 +: 16];
+    assign q2 = motion_r2[lane*32+16 +: 16];
+
+    booth_multiplier #(.WIDTH(WIDTH)) u_ii (
+      .multiplicand (i1),
+      .multiplier   (i2),
+      .subtract     (1'b0),
+      .sum          (ii_sum),
+      .carry        (ii_carry)
+    );
+
+    booth_multiplier #(.WIDTH(WIDTH)) u_qq (
+      .multiplicand (q1),
+      .multiplier   (q2),
+      .subtract     (1'b0),
+      .sum          (qq_sum),
+      .carry        (qq_carry)
+    );
+
+    booth_multiplier #(.WIDTH(WIDTH)) u_qi (
+      .multiplicand (i1),
+      .multiplier   (q2),
+      .subtract     (1'b0),
+      .sum          (qi_sum),
+      .carry        (qi_carry)
+    );
+
+    booth_multiplier #(.WIDTH(WIDTH)) u_iq (
+      .multiplicand (q1),
+      .multiplier   (i2),
+      .subtract     (1'b1),
+      .sum          (iq_sum),
+      .carry        (iq_carry)
+    );
+
+    assign real_partial    = compress(ii_sum, ii_carry, qq_sum);
+    assign real_part[lane] = compress(real_partial.sum, real_partial.carry, qq_carry);
+    assign imag_partial    = compress(qi_sum, qi_carry, iq_sum);
+    assign imag_part[lane] = compress(imag_partial.sum, imag_partial.carry, iq_carry);
+  end
+
+  // Lane sum
+  carry_save_t slot_real;
+  carry_save_t slot_imag;
+
+  if (LANES == 2) begin : g_lane_sum
+    carry_save_t real_upper;
+    carry_save_t imag_upper;
+
+    assign real_upper = compress(real_part[0].sum, real_part[0].carry, real_part[1].sum);
+    assign slot_real  = compress(real_upper.sum, real_upper.carry, real_part[1].carry);
+    assign imag_upper = compress(imag_part[0].sum, imag_part[0].carry, imag_part[1].sum);
+    assign slot_imag  = compress(imag_upper.sum, imag_upper.carry, imag_part[1].carry);
+  end else begin : g_single_lane
+    assign slot_real = real_part[0];
+    assign slot_imag = imag_part[0];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Product registers
+  // ---------------------------------------------------------------------------
+
+  logic        product_clk;
+  carry_save_t product_real;
+  carry_save_t product_imag;
+  logic [1:0]  product_line;
+  logic [3:0]  product_segment;
+
+  clock_gate u_product_gate (
+    .clk         (unit_clk),
+    .enable      (slot_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product_real    <= slot_real;
+    product_imag    <= slot_imag;
+    product_line    <= op_line;
+    product_segment <= op_beat[7:4];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Carry-propagate add
+  // ---------------------------------------------------------------------------
+
+  logic                    sum_clk;
+  logic signed [WIDTH-1:0] sum_real;
+  logic signed [WIDTH-1:0] sum_imag;
+  logic [1:0]              sum_line;
+  logic [3:0]              sum_segment;
+
+  clock_gate u_sum_gate (
+    .clk         (unit_clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_real    <= product_real.sum + product_real.carry;
+    sum_imag    <= product_imag.sum + product_imag.carry;
+    sum_line    <= product_line;
+    sum_segment <= product_segment;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Segment accumulators
+  // ---------------------------------------------------------------------------
+
+  logic               accumulate_clk;
+  logic signed [39:0] total_real;
+  logic signed [39:0] total_imag;
+
+  clock_gate u_accumulate_gate (
+    .clk         (unit_clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clk)
+  );
+
+  // The first slot of a segment loads instead of adding. Idle cycles would
+  // add zero from the isolated operands, so no hold is needed here.
+  always_ff @(posedge accumulate_clk) begin
+    total_real <= (sum_first ? 40'sd0 : total_real) + 40'(sum_real);
+    total_imag <= (sum_first ? 40'sd0 : total_imag) + 40'(sum_imag);
+  end
+
+  // Tags and the code controls are loaded one cycle ahead of the sums and
+  // held for the pulse. The sum stage already carries the next slot then.
+  logic tag_clk;
+  logic swap;
+  logic negate_real;
+  logic negate_imag;
+
+  clock_gate u_tag_gate (
+    .clk         (unit_clk),
+    .enable      (sum_last),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  // Multiplication by exp(-j * shift * 90 deg)
+  always_ff @(posedge tag_clk) begin
+    if (sum_last) begin
+      corr_line    <= sum_line;
+      corr_segment <= sum_segment;
+      swap         <= seq_code_shift[0];
+      negate_real  <= seq_code_shift[1];
+      negate_imag  <= seq_code_shift[1] ^ seq_code_shift[0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Code removal
+  // ---------------------------------------------------------------------------
+
+  logic [39:0] source_real;
+  logic [39:0] source_imag;
+  logic        corr_clk;
+
+  assign source_real = swap ? total_imag : total_real;
+  assign source_imag = swap ? total_real : total_imag;
+
+  clock_gate u_corr_gate (
+    .clk         (unit_clk),
+    .enable      (segment_done),
+    .test_enable (scan_en),
+    .gated_clk   (corr_clk)
+  );
+
+  always_ff @(posedge corr_clk) begin
+    corr_i <= negate_real ? -source_real : source_real;
+    corr_q <= negate_imag ? -source_imag : source_imag;
+  end
+
+endmodule
