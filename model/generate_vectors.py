@@ -51,6 +51,7 @@ OP_SWEEP         = 0x0B
 OP_MARK          = 0x0C
 OP_SEQUENCE_END  = 0x0D
 OP_CHECKS        = 0x0E
+OP_BUS_LOAD      = 0x0F
 
 BUS_EXPECT_ERROR = 0x08
 BUS_PIPELINED    = 0x10
@@ -80,7 +81,7 @@ def weight_address(line, c3=False):
 
 
 # -----------------------------------------------------------------------------
-# Sample helpers
+# Sample arithmetic
 # -----------------------------------------------------------------------------
 
 def clamp16(value):
@@ -174,7 +175,7 @@ def segment_correlations(data, code):
 
 
 def calibration_data(generator, plans):
-    """Calibration pulses that lead the solver to chosen weights.
+    """Calibration pulses that drive the solver to chosen weights.
 
     With r1 = 1024 u and r3 = 1024 w the value r2 = -(c1 r1 + c3 r3) is an
     integer, so the least-squares solution is exactly the chosen c1, c3.
@@ -229,6 +230,7 @@ class Vectors:
         self.model = Lazurite()
         self.operations = []
         self.expected = []
+        self.pending_reset = None
 
     def emit(self, operation, argument=0, data=0):
         self.operations.append(operation << 76 | argument << 64 | data)
@@ -318,6 +320,10 @@ class Vectors:
 
     def checks(self, flags):
         self.emit(OP_CHECKS, flags)
+
+    def bus_load(self, enable):
+        """Background ID reads whenever the bus queue is empty."""
+        self.emit(OP_BUS_LOAD, int(enable))
 
     def reset(self, which, length=MINIMUM_RESET_NS, delay=(0, 0)):
         self.pending_reset = (len(self.operations), which, length, delay)
@@ -433,7 +439,7 @@ def calibration():
         vectors.read(ADDR_CTRL)
         vectors.bus_sync()
 
-    vectors.sequence(data, hooks={2: {}, 3: {}, 1: {0: {0: calibration_status}}})
+    vectors.sequence(data, hooks={1: {0: {0: calibration_status}}})
     vectors.drain(SOLVE_SETTLE)
     check_weights(vectors, plans)
     assert vectors.model.singular == 0b1000
@@ -550,16 +556,18 @@ def reset_min():
                         return
                     vectors.beat(pulse, line, data[pulse][line][beat], gaps())
                     count += 1
-                    if reads and count % 25 == 0:
+                    if reads and count % 100 == 0:
                         vectors.read(vectors.random.choice((ADDR_ID, ADDR_CODE, weight_address(1))))
 
     for which in (RESET_COMPUTE, RESET_COMPUTE | RESET_BUS):
         code = vectors.random.randrange(16)
         set_up(vectors, code)
         vectors.up_ready(UP_RANDOM, 60000)
+        vectors.bus_load(True)
         vectors.reset(which | RESET_ARMED, MINIMUM_RESET_NS, delay=(50, 3500))
         random_traffic(code, reads=True, beats=2 * LINES * BEATS + 400)
         vectors.epoch()
+        vectors.bus_load(False)
         vectors.up_ready(UP_HIGH)
         vectors.wait(40)
         vectors.read_registers()
@@ -568,9 +576,11 @@ def reset_min():
     code = 0b1011
     set_up(vectors, code)
     vectors.up_ready(UP_RANDOM, 60000)
+    vectors.bus_load(True)
     vectors.reset(RESET_BUS | RESET_ARMED, MINIMUM_RESET_NS, delay=(50, 6000))
     random_traffic(code, reads=True)
     vectors.epoch()
+    vectors.bus_load(False)
     vectors.drain()
     vectors.up_ready(UP_HIGH)
     vectors.read_registers()

@@ -36,6 +36,7 @@ module lazurite_tb;
   localparam logic [3:0] OP_MARK         = 4'hC;
   localparam logic [3:0] OP_SEQUENCE_END = 4'hD;
   localparam logic [3:0] OP_CHECKS       = 4'hE;
+  localparam logic [3:0] OP_BUS_LOAD     = 4'hF;
 
   localparam logic [1:0] UP_HIGH         = 2'd0;
   localparam logic [1:0] UP_LOW          = 2'd1;
@@ -205,11 +206,11 @@ module lazurite_tb;
   // Reset synchronizer models
   // ---------------------------------------------------------------------------
 
-  logic compute_sync_clk   = 1'b0;
-  logic compute_ready_clk  = 1'b0;
+  logic       compute_sync_clk  = 1'b0;
+  logic       compute_ready_clk = 1'b0;
   logic [3:0] compute_sync_hclk = 4'b0000;
-  int   rst_falls          = 0;
-  int   hresetn_falls      = 0;
+  int         rst_falls         = 0;
+  int         hresetn_falls     = 0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -427,6 +428,8 @@ module lazurite_tb;
   logic        hreset_gate_n      = 1'b1;
   int          hreset_requests    = 0;
   int          hreset_served      = 0;
+  logic        bus_background     = 1'b0;
+  int          hreset_block_from  = 0;
 
   assign hresetn = !hreset_hold && hreset_gate_n;
 
@@ -499,17 +502,22 @@ module lazurite_tb;
     end
   endtask
 
+  // Accesses queued after a bus reset request wait for its release
   task automatic bus_try_present();
-    if (address_busy || busy_shown || hreset_requests != hreset_served || !hresetn)
+    logic held;
+    if (address_busy || busy_shown || !hresetn)
       return;
     if (data_busy && !data_access.pipelined)
       return;
+    held = hreset_requests != hreset_served && bus_head >= hreset_block_from;
     if (retry_valid) begin
       retry_valid = 1'b0;
       bus_present(retry_access);
-    end else if (bus_head != bus_tail) begin
+    end else if (bus_head != bus_tail && !held) begin
       bus_present(bus_queue[bus_head % BUS_RING]);
       bus_head++;
+    end else if (bus_background && !data_busy) begin
+      bus_present(bus_access(ACCESS_READ, ADDR_ID, 32'h4C430100));
     end
   endtask
 
@@ -693,7 +701,7 @@ module lazurite_tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Script helpers
+  // Script tasks
   // ---------------------------------------------------------------------------
 
   logic        abandon        = 1'b0;
@@ -795,6 +803,9 @@ module lazurite_tb;
       @(bus_tick_done);
     end
     clear_of_edges();
+    if (armed)
+      $display("INFO reset %0d (rst_n 1, hresetn 2) at %0.3f ns, %0d beats accepted", which, $realtime,
+               beats_taken);
 
     if (which[0]) begin
       epoch_index = epoch;
@@ -835,7 +846,7 @@ module lazurite_tb;
 
     for (int step = 0; step < steps; step++) begin
       old_code = 4'(step * 5 + 3);
-      new_code  = ~old_code;
+      new_code = ~old_code;
 
       // Known value
       bus_push(bus_access(ACCESS_WRITE, ADDR_CODE, 32'(old_code)));
@@ -853,8 +864,10 @@ module lazurite_tb;
         bus_push(bus_access(ACCESS_READ, ADDR_CODE, 32'(old_code)));
       #(real'(start_ps + step * step_ps) / 1000.0);
       reset_busy = 1'b1;
-      if (which[1])
+      if (which[1]) begin
+        hreset_block_from = bus_tail;
         hreset_requests++;
+      end
       apply_reset(which, 100, 1'b0, 1'b0, 0, 0, expect_index);
       bus_sync();
       repeat (30) wait_clk();
@@ -950,8 +963,10 @@ module lazurite_tb;
 
         OP_RESET: begin
           reset_busy = 1'b1;
-          if (argument[1])
+          if (argument[1]) begin
+            hreset_block_from = bus_tail;
             hreset_requests++;
+          end
           fork
             apply_reset(argument[1:0], int'(data[31:16]), argument[2], 1'b1,
                         int'(data[47:32]), int'(data[63:48]), int'(data[15:0]));
@@ -995,6 +1010,11 @@ module lazurite_tb;
           latency_check = argument[1];
         end
 
+        OP_BUS_LOAD: begin
+          bus_background = argument[0];
+          -> bus_kick;
+        end
+
         default: begin
           fail($sformatf("unknown vector operation %h", op));
         end
@@ -1008,7 +1028,7 @@ module lazurite_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    static real watchdog_ns = 3.0e6;
+    static real watchdog_ns = 1.0e6;
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
     #(watchdog_ns);
     fail("watchdog expired");
