@@ -80,7 +80,8 @@ module solver (
   } control_t;
 
   // Products issued by each step, numerators in the order N1r, N1i, N3r,
-  // N3i. A product is read back four cycles after its second half is issued.
+  // N3i. A result can be read from the accumulator three steps after the
+  // step that issued it.
   function automatic control_t schedule(
     input state_t     state,
     input logic [3:0] step,
@@ -153,8 +154,11 @@ module solver (
             endcase
           end
           4'd2: begin
-            next.a_select = round[1] ? A_P : A_Q;
+            next.a_select = A_Q;
             next.negate   = 1'b1;
+            if (round[1]) begin
+              next.a_select = A_P;
+            end
             case (round[1:0])
               2'd0:    next.b_select = B_UR;
               2'd1:    next.b_select = B_UI;
@@ -263,7 +267,7 @@ module solver (
 
   // A product takes two cycles, one per half of the Booth operand, so the
   // step holds during the first half. The issue controls are decoded from the
-  // next step and registered, which keeps the decode out of the multiplier.
+  // next step and registered, to keep the decode out of the multiplier path.
   logic        singular_found;
   state_t      state_next;
   logic [3:0]  step_next;
@@ -306,8 +310,11 @@ module solver (
         end
         DETERMINANT: begin
           if (step == 4'd6) begin
-            state_next = singular_found ? FINISH : RECIPROCAL;
+            state_next = RECIPROCAL;
             step_next  = 4'd0;
+            if (singular_found) begin
+              state_next = FINISH;
+            end
           end
         end
         RECIPROCAL: begin
@@ -368,11 +375,11 @@ module solver (
   // The words rotate towards word 0 while their magnitude is measured and again
   // while they are scaled, so word 0 is the only one read in those passes and
   // all eight are back in place afterwards.
-  logic        snapshot_enable;
-  logic        snapshot_clk;
-  logic [40:0] word [8];
-  logic        scanning_words;
-  logic [23:0] window;
+  logic               snapshot_enable;
+  logic               snapshot_clk;
+  logic        [40:0] word [8];
+  logic               scanning_words;
+  logic signed [23:0] window;
 
   assign scanning_words  = (state == MEASURE) | (state == SCALE);
   assign snapshot_enable = (state == LOAD) | scanning_words;
@@ -576,11 +583,11 @@ module solver (
   // The determinant is positive when it is used, and for a numerator the
   // ones' complement length gives a valid saturation test, so no negation
   // is needed here.
-  logic [48:0] ones_magnitude;
-  logic [5:0]  bit_count;
-  logic [72:0] source;
-  logic [5:0]  exponent;
-  logic [5:0]  offset;
+  logic        [48:0] ones_magnitude;
+  logic        [5:0]  bit_count;
+  logic signed [72:0] source;
+  logic        [5:0]  exponent;
+  logic        [5:0]  offset;
 
   assign ones_magnitude = accumulator[72:24] ^ {49{accumulator[72]}};
 
@@ -606,7 +613,7 @@ module solver (
     endcase
   end
 
-  assign window = 24'($signed(source) >>> offset);
+  assign window = 24'(source >>> offset);
 
   // ---------------------------------------------------------------------------
   // Determinant and reciprocal
@@ -657,8 +664,8 @@ module solver (
   // Weights
   // ---------------------------------------------------------------------------
 
-  // The accumulator still holds the numerator during both halves of the first
-  // product with the estimate, the low part is kept for the second product.
+  // The accumulator still holds the numerator while both halves of the high
+  // product are issued. The low part is kept here for the low product.
   logic [5:0] numerator_bits;
   logic       numerator_negative;
 
@@ -686,9 +693,9 @@ module solver (
   always_comb begin
     if (saturating) begin
       weight_value = numerator_negative ? 12'h800 : 12'h7FF;
-    end else if ($signed(window) > 24'sd4094) begin
+    end else if (window > 24'sd4094) begin
       weight_value = 12'h7FF;
-    end else if ($signed(window) < -24'sd4097) begin
+    end else if (window < -24'sd4097) begin
       weight_value = 12'h800;
     end else begin
       weight_value = rounded;
