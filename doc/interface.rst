@@ -62,7 +62,7 @@ beat is accepted nor uses ``bf_data`` and the tags while ``bf_ready`` is low.
   most one beat is accepted every two cycles.
 * It is low while the output credit is used up. A pulse-3 imaging beat is
   counted from its acceptance until the uplink accepts its output beat, and at
-  most 8 are counted at any time. The credit is checked whenever the expected
+  most 7 + ``LANES`` (8 at ``LANES`` = 1) are counted at any time. The credit is checked whenever the expected
   pulse is 3, or pulse 2 has three lines done, in an imaging sequence.
 
 With ``up_ready`` held high, the credit never stops a full-rate stream (one

@@ -124,24 +124,29 @@ E1     macros take address, control and write data, r3 delay stage 1,
        ``u_coef`` takes its address at a segment's first beat
 E2     read registers at the macro pins, r3 delay stage 2 and operand tags,
        coefficient holding register
-E3     bank mux and isolation (combinational in c2), Booth encoding, partial
-       products, first compression
-E4     carry-save sum of the four products and r2 for I and for Q
-E5     final add at full width
-E6     ``up_data`` loads the rounded and saturated result, ``up_valid`` is set
-E7     output beat accepted with ``up_ready`` high
+E3     bank mux and isolation (combinational in c2) into the lane's operand
+       registers, with the segment's coefficients
+E4     Booth encoding, partial products, first compression
+E5     carry-save sum of the four products and r2 for I and for Q
+E6     final add at full width
+E7     ``up_data`` loads the rounded and saturated result, ``up_valid`` is set
+E8     output beat accepted with ``up_ready`` high
 =====  =========================================================================
 
 Latency is counted from the edge that accepts a sample's input beat to the
 edge that accepts its output beat with ``up_ready`` high. At ``LANES`` = 2
-both samples of a beat take one slot, so the latency is E7 - E0 = 7 cycles.
+both samples of a beat take one slot, so the latency is E8 - E0 = 8 cycles.
 At ``LANES`` = 1 the second sample takes the operand slot c3 instead of c2,
-every later stage follows one edge later, and the beat leaves at E8 with both
-samples, so the latency is 8 cycles for both samples. The bound is 9 cycles,
-so one register stage can be added where timing needs it. A second stage
-would break the bound at ``LANES`` = 1.
+every later stage follows one edge later, and the beat leaves at E9 with both
+samples, so the latency is 9 cycles for both samples, exactly the bound.
 
-The rounding and saturation are combinational from the E5 register, and the
+The operand registers at E3 are the one stage that the bound leaves room for.
+The read registers sit in the macro channels at the west, the lanes in the
+east region, and the first placement with the bank mux, the 800 um of wire and
+the Booth multipliers in one cycle missed setup by 0.8 ns (runs/placement.rst).
+No further stage can be added at ``LANES`` = 1.
+
+The rounding and saturation are combinational from the E6 register, and the
 round-and-saturate register is the ``up_data`` register itself. The skid
 buffer sits beside that register, not behind it, so a stall adds no stage to
 the unstalled path.
@@ -153,19 +158,20 @@ The pipeline from the input register to the egress never stalls. The ingress
 limits the pulse-3 imaging beats in flight instead, so that every beat that
 has been taken finds a place in the egress even when ``up_ready`` stays low.
 
-The egress holds ``OUT_DEPTH`` = 8 beats, the ``up_data`` register and a skid
-buffer of 7 entries. The ingress counts a pulse-3 imaging beat from the edge
-that takes it until the edge at which the uplink accepts its output beat. A
-beat may be accepted only if the count, including beats accepted at the same
-edge, stays at or below 8. Because ``bf_ready`` is a flip-flop, the decision
-is taken one cycle ahead. The offered tags are not known then, so ``bf_ready``
-is withheld whenever the expected pulse is 3 (or pulse 3 can start in the
-next cycle) in imaging mode and no credit is left.
+The egress holds ``OUT_DEPTH`` = 7 + ``LANES`` beats (8 at ``LANES`` = 1), the
+``up_data`` register and a skid buffer of the rest. The ingress counts a
+pulse-3 imaging beat from the edge that takes it until the edge at which the
+uplink accepts its output beat. A beat may be accepted only if the count,
+including beats accepted at the same edge, stays at or below ``OUT_DEPTH``.
+Because ``bf_ready`` is a flip-flop, the decision is taken one cycle ahead.
+The offered tags are not known then, so ``bf_ready`` is withheld whenever the
+expected pulse is 3 (or pulse 3 can start in the next cycle) in imaging mode
+and no credit is left.
 
 With ``up_ready`` held high a full-rate stream is never throttled. At
-``LANES`` = 2 a beat taken at E0 is released at E7, so after any edge the
-beats taken at the last seven edges are counted, and the eighth credit is free
-for the beat of the next edge. At ``LANES`` = 1 at most four beats are
+``LANES`` = 2 a beat taken at E0 is released at E8, so after any edge the
+beats taken at the last eight edges are counted, and the ninth credit is free
+for the beat of the next edge. At ``LANES`` = 1 at most five beats are
 counted.
 
 The ``up_valid``, ``up_data``, ``up_line`` and ``up_last`` outputs are
@@ -534,7 +540,7 @@ each unit's subtree             1      upstream valid work or the unit's busy fl
 input register                  2      beat taken
 read registers, per macro       2      read issued one cycle earlier
 r3 delay and operand registers  2      stage valid
-lane stages E3 to E5            2      stage valid (imaging or calibration)
+lane stages E3 to E6            2      stage valid (imaging or calibration)
 egress                          1      lane result valid, ``up_valid`` or skid not empty
 skid buffer entries             2      push
 register file                   1      synchronized request activity or status event

@@ -74,6 +74,8 @@ module combiner_lane #(
     assign set_b = op_phase;
   end
 
+  logic operand_image;
+  logic operand_cal;
   logic stage3_image;
   logic stage3_cal;
   logic stage4_image;
@@ -88,7 +90,7 @@ module combiner_lane #(
   logic lane_busy;
   logic lane_clk;
 
-  assign lane_busy = slot | stage3_image | stage3_cal | stage4_image | stage4_cal
+  assign lane_busy = slot | operand_image | operand_cal | stage3_image | stage3_cal | stage4_image | stage4_cal
                    | stage5_image | stage5_cal;
 
   clock_gate u_lane_gate (
@@ -100,6 +102,8 @@ module combiner_lane #(
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_image <= 1'b0;
+      operand_cal   <= 1'b0;
       stage3_image <= 1'b0;
       stage3_cal   <= 1'b0;
       stage4_image <= 1'b0;
@@ -107,13 +111,53 @@ module combiner_lane #(
       stage5_image <= 1'b0;
       stage5_cal   <= 1'b0;
     end else begin
-      stage3_image <= image_slot;
-      stage3_cal   <= cal_slot;
+      operand_image <= image_slot;
+      operand_cal   <= cal_slot;
+      stage3_image <= operand_image;
+      stage3_cal   <= operand_cal;
       stage4_image <= stage3_image;
       stage4_cal   <= stage3_cal;
       stage5_image <= stage4_image;
       stage5_cal   <= stage4_cal;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Operand registers
+  // ---------------------------------------------------------------------------
+
+  // The read registers sit in the macro channels, far from the lane, so the
+  // operands cross that distance in a cycle of their own before the multipliers
+  logic        operand_clk;
+  logic [31:0] operand_r1;
+  logic [31:0] operand_r2;
+  logic [31:0] operand_r3;
+  logic [63:0] operand_coef;
+  logic        operand_mode_cal;
+  logic        operand_set_b;
+  logic [1:0]  operand_line;
+  logic        operand_phase;
+  logic        operand_first;
+  logic        operand_last;
+
+  clock_gate u_operand_gate (
+    .clk         (lane_clk),
+    .enable      (slot),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_r1       <= r1;
+    operand_r2       <= r2;
+    operand_r3       <= r3;
+    operand_coef     <= coef;
+    operand_mode_cal <= op_cal;
+    operand_set_b    <= set_b;
+    operand_line     <= op_line;
+    operand_phase    <= op_phase;
+    operand_first    <= (op_beat == 8'd0);
+    operand_last     <= op_last;
   end
 
   // ---------------------------------------------------------------------------
@@ -131,10 +175,10 @@ module combiner_lane #(
   logic [15:0] c3r;
   logic [15:0] c3i;
 
-  assign {q1, i1} = r1;
-  assign {q2, i2} = r2;
-  assign {q3, i3} = r3;
-  assign {c3i, c3r, c1i, c1r} = coef;
+  assign {q1, i1} = operand_r1;
+  assign {q2, i2} = operand_r2;
+  assign {q3, i3} = operand_r3;
+  assign {c3i, c3r, c1i, c1r} = operand_coef;
 
   // Multipliers 2k and 2k+1 form pair k, which is term k in calibration
   //   imaging  re: c1r*I1 - c1i*Q1, c3r*I3 - c3i*Q3
@@ -146,11 +190,11 @@ module combiner_lane #(
   logic [7:0]  subtract;
 
   always_comb begin
-    if (!op_cal) begin
+    if (!operand_mode_cal) begin
       multiplicand = '{c1r, c1i, c3r, c3i, c1r, c1i, c3r, c3i};
       multiplier   = '{i1,  q1,  i3,  q3,  q1,  i1,  q3,  i3};
       subtract     = 8'b0000_1010;
-    end else if (!set_b) begin
+    end else if (!operand_set_b) begin
       multiplicand = '{i1,  q1,  i3,  q3,  i1,  q1,  i1,  q1};
       multiplier   = '{i1,  q1,  i3,  q3,  i3,  q3,  q3,  i3};
       subtract     = 8'b1000_0000;
@@ -162,7 +206,7 @@ module combiner_lane #(
   end
 
   // ---------------------------------------------------------------------------
-  // E3: partial products and pair compression
+  // E4: partial products and pair compression
   // ---------------------------------------------------------------------------
 
   logic [WIDTH-1:0] product_sum   [8];
@@ -197,22 +241,22 @@ module combiner_lane #(
 
   clock_gate u_stage3_gate (
     .clk         (lane_clk),
-    .enable      (slot),
+    .enable      (operand_image | operand_cal),
     .test_enable (scan_en),
     .gated_clk   (stage3_clk)
   );
 
   always_ff @(posedge stage3_clk) begin
     stage3_pair  <= pair;
-    stage3_r2    <= r2;
-    stage3_line  <= op_line;
-    stage3_phase <= op_phase;
-    stage3_first <= (op_beat == 8'd0);
-    stage3_last  <= op_last;
+    stage3_r2    <= operand_r2;
+    stage3_line  <= operand_line;
+    stage3_phase <= operand_phase;
+    stage3_first <= operand_first;
+    stage3_last  <= operand_last;
   end
 
   // ---------------------------------------------------------------------------
-  // E4: sums of four products and r2, or calibration terms
+  // E5: sums of four products and r2, or calibration terms
   // ---------------------------------------------------------------------------
 
   logic [WIDTH-1:0] real_r2;
@@ -269,7 +313,7 @@ module combiner_lane #(
   end
 
   // ---------------------------------------------------------------------------
-  // E5: final add
+  // E6: final add
   // ---------------------------------------------------------------------------
 
   logic             stage5_clk;

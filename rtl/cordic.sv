@@ -41,27 +41,27 @@ module cordic (
   // 2^15 + 2^13 - 2^10 - 2^7 - 2^4 + 2^2 + 1, summed in carry-save form.
   function automatic logic [15:0] apply_gain(logic signed [19:0] value);
     logic signed [35:0] wide;
-    carry_save_t        level1 [2];
-    carry_save_t        level2 [2];
+    carry_save_t        level1_high;
+    carry_save_t        level1_low;
+    carry_save_t        level2_high;
+    carry_save_t        level2_low;
     carry_save_t        level3;
     carry_save_t        level4;
     logic signed [18:0] scaled;
 
-    wide      = 36'(value);
-    level1[0] = compress(wide <<< 15, wide <<< 13, ~(wide <<< 10));
-    level1[1] = compress(~(wide <<< 7), ~(wide <<< 4), wide <<< 2);
-    level2[0] = compress(level1[0].sum, level1[0].carry, level1[1].sum);
-    level2[1] = compress(level1[1].carry, wide, GAIN_CONSTANT);
-    level3    = compress(level2[0].sum, level2[0].carry, level2[1].sum);
-    level4    = compress(level3.sum, level3.carry, level2[1].carry);
-    scaled    = 19'((level4.sum + level4.carry) >> 17);
+    wide        = 36'(value);
+    level1_high = compress(wide <<< 15, wide <<< 13, ~(wide <<< 10));
+    level1_low  = compress(~(wide <<< 7), ~(wide <<< 4), wide <<< 2);
+    level2_high = compress(level1_high.sum, level1_high.carry, level1_low.sum);
+    level2_low  = compress(level1_low.carry, wide, GAIN_CONSTANT);
+    level3      = compress(level2_high.sum, level2_high.carry, level2_low.sum);
+    level4      = compress(level3.sum, level3.carry, level2_low.carry);
+    scaled      = 19'((level4.sum + level4.carry) >> 17);
 
-    if (scaled > 19'sd32767) begin
-      apply_gain = 16'h7FFF;
-    end else if (scaled < -19'sd32768) begin
-      apply_gain = 16'h8000;
-    end else begin
+    if (scaled[18:15] == {4{scaled[18]}}) begin
       apply_gain = scaled[15:0];
+    end else begin
+      apply_gain = {scaled[18], {15{~scaled[18]}}};
     end
   endfunction
 
@@ -73,11 +73,12 @@ module cordic (
   logic loop_busy;
   logic gain_first;
   logic gain_second;
+  logic gain_third;
   logic unit_enable;
   logic unit_clk;
 
   assign unit_enable = corr_valid | capture_valid | loop_busy | gain_first | gain_second
-                     | coef_wr_valid;
+                     | gain_third | coef_wr_valid;
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -101,6 +102,7 @@ module cordic (
       index         <= 4'd0;
       gain_first    <= 1'b0;
       gain_second   <= 1'b0;
+      gain_third    <= 1'b0;
       coef_wr_valid <= 1'b0;
     end else begin
       capture_valid <= corr_valid;
@@ -119,7 +121,8 @@ module cordic (
 
       gain_first    <= loop_busy & (index == LAST_INDEX);
       gain_second   <= gain_first;
-      coef_wr_valid <= gain_second;
+      gain_third    <= gain_second;
+      coef_wr_valid <= gain_third;
     end
   end
 
@@ -329,20 +332,32 @@ module cordic (
   // Gain correction
   // ---------------------------------------------------------------------------
 
-  // Two multipliers take c1 in the first cycle after the loop and c3 in the
-  // second. The next load can come at the second edge at the earliest, and
-  // that edge still samples the old values.
+  // The gain operands are registered before the multipliers: c1 at the
+  // edge after the loop and c3 one edge later. The next load can come at the
+  // second edge at the earliest, and that edge still samples the old values.
+  logic               operand_clk;
   logic signed [19:0] gain_real;
   logic signed [19:0] gain_imag;
+  logic               gain_zero;
   logic [15:0]        result_real;
   logic [15:0]        result_imag;
 
-  assign gain_real = gain_second ? c3_real : c1_real;
-  assign gain_imag = gain_second ? c3_imag : c1_imag;
+  clock_gate u_operand_gate (
+    .clk         (unit_clk),
+    .enable      (gain_first | gain_second),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    gain_real <= gain_second ? c3_real : c1_real;
+    gain_imag <= gain_second ? c3_imag : c1_imag;
+    gain_zero <= loop_zero;
+  end
 
   // A zero correlation passes the weights as c << 3, which is exact
-  assign result_real = loop_zero ? gain_real[16:1] : apply_gain(gain_real);
-  assign result_imag = loop_zero ? gain_imag[16:1] : apply_gain(gain_imag);
+  assign result_real = gain_zero ? gain_real[16:1] : apply_gain(gain_real);
+  assign result_imag = gain_zero ? gain_imag[16:1] : apply_gain(gain_imag);
 
   logic        low_clk;
   logic        high_clk;
@@ -351,27 +366,28 @@ module cordic (
 
   clock_gate u_low_gate (
     .clk         (unit_clk),
-    .enable      (gain_first),
+    .enable      (gain_second),
     .test_enable (scan_en),
     .gated_clk   (low_clk)
   );
 
   clock_gate u_high_gate (
     .clk         (unit_clk),
-    .enable      (gain_second),
+    .enable      (gain_third),
     .test_enable (scan_en),
     .gated_clk   (high_clk)
   );
 
+  // The c1 half and the address are held through the c3 edge
   always_ff @(posedge low_clk) begin
-    if (gain_first) begin
-      c1_word <= {result_imag, result_real};
+    if (gain_second) begin
+      c1_word      <= {result_imag, result_real};
+      coef_wr_addr <= {loop_line, loop_segment};
     end
   end
 
   always_ff @(posedge high_clk) begin
-    c3_word      <= {result_imag, result_real};
-    coef_wr_addr <= {loop_line, loop_segment};
+    c3_word <= {result_imag, result_real};
   end
 
   assign coef_wr_data = {c3_word, c1_word};

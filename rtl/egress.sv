@@ -24,7 +24,7 @@ module egress #(
   output logic                up_accept
 );
 
-  localparam int OUT_DEPTH  = 8;
+  localparam int OUT_DEPTH  = 7 + LANES;
   localparam int SKID_DEPTH = OUT_DEPTH - 1;
 
   typedef struct packed {
@@ -83,7 +83,7 @@ module egress #(
 
   logic [2:0] skid_head;
   logic [2:0] skid_tail;
-  logic [2:0] skid_count;
+  logic [3:0] skid_count;
   logic       output_free;
   logic       load_skid;
   logic       load_beat;
@@ -92,7 +92,7 @@ module egress #(
   // A beat bypasses the skid buffer only when the buffer is empty, so order holds
   assign up_accept   = up_valid & up_ready;
   assign output_free = ~up_valid | up_ready;
-  assign skid_empty  = (skid_count == 3'd0);
+  assign skid_empty  = (skid_count == 4'd0);
   assign load_skid   = output_free & ~skid_empty;
   assign load_beat   = output_free & skid_empty & beat_valid;
   assign skid_push   = beat_valid & ~load_beat;
@@ -106,7 +106,7 @@ module egress #(
       up_valid   <= 1'b0;
       skid_head  <= 3'd0;
       skid_tail  <= 3'd0;
-      skid_count <= 3'd0;
+      skid_count <= 4'd0;
     end else begin
       if (output_free) begin
         up_valid <= ~skid_empty | beat_valid;
@@ -117,7 +117,7 @@ module egress #(
       if (skid_push) begin
         skid_tail <= advance(skid_tail);
       end
-      skid_count <= skid_count + 3'(skid_push) - 3'(load_skid);
+      skid_count <= skid_count + 4'(skid_push) - 4'(load_skid);
     end
   end
 

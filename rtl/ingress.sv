@@ -38,7 +38,7 @@ module ingress #(
   output logic        in_last
 );
 
-  localparam int OUT_DEPTH = 8;
+  localparam int OUT_DEPTH = 7 + LANES;
 
   // ---------------------------------------------------------------------------
   // Tag check
@@ -156,8 +156,8 @@ module ingress #(
   assign pulse_three_next = ~cfg_abort & ~seq_cal & ((seq_pulse == 2'd3) ? ~pulse_end : ((seq_pulse == 2'd2) & pulse_end));
 
   // Ready is decided a cycle ahead, so it leaves a credit for one more beat.
-  // At full rate with the uplink ready 7 beats are counted (taken at E0,
-  // accepted by the uplink at E7), which still leaves that credit.
+  // At full rate with two lanes 8 beats are counted (taken at E0, accepted by
+  // the uplink at E8), so two lanes hold one beat more than one lane.
   assign credit_left = (credit_next < 4'(OUT_DEPTH)) | ~pulse_three_next;
 
   if (LANES == 1) begin : g_ready_one

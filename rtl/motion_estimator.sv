@@ -59,13 +59,14 @@ module motion_estimator #(
   // Unit clock
   // ---------------------------------------------------------------------------
 
+  logic operand_valid;
   logic product_valid;
   logic sum_valid;
   logic segment_done;
   logic unit_enable;
   logic unit_clk;
 
-  assign unit_enable = slot_valid | product_valid | sum_valid | segment_done | corr_valid;
+  assign unit_enable = slot_valid | operand_valid | product_valid | sum_valid | segment_done | corr_valid;
 
   clock_gate u_unit_gate (
     .clk         (clk),
@@ -78,6 +79,8 @@ module motion_estimator #(
   // Control pipeline
   // ---------------------------------------------------------------------------
 
+  logic operand_first;
+  logic operand_last;
   logic product_first;
   logic product_last;
   logic sum_first;
@@ -85,6 +88,9 @@ module motion_estimator #(
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      operand_last  <= 1'b0;
       product_valid <= 1'b0;
       product_first <= 1'b0;
       product_last  <= 1'b0;
@@ -94,9 +100,12 @@ module motion_estimator #(
       segment_done  <= 1'b0;
       corr_valid    <= 1'b0;
     end else begin
-      product_valid <= slot_valid;
-      product_first <= slot_valid & slot_first;
-      product_last  <= slot_valid & slot_last;
+      operand_valid <= slot_valid;
+      operand_first <= slot_valid & slot_first;
+      operand_last  <= slot_valid & slot_last;
+      product_valid <= operand_valid;
+      product_first <= operand_first;
+      product_last  <= operand_last;
       sum_valid     <= product_valid;
       sum_first     <= product_first;
       sum_last      <= product_last;
@@ -106,13 +115,41 @@ module motion_estimator #(
   end
 
   // ---------------------------------------------------------------------------
+  // Operand registers
+  // ---------------------------------------------------------------------------
+
+  // The operand stage's bank and sample muxes leave no room for the
+  // multipliers in the same cycle, so the operands are registered first
+  logic                  operand_clk;
+  logic [LANES*32-1:0]   operand_r1;
+  logic [LANES*32-1:0]   operand_r2;
+  logic [1:0]            operand_line;
+  logic [3:0]            operand_segment;
+
+  clock_gate u_operand_gate (
+    .clk         (unit_clk),
+    .enable      (slot_valid),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    operand_r1      <= motion_r1;
+    operand_r2      <= motion_r2;
+    operand_line    <= op_line;
+    operand_segment <= op_beat[7:4];
+  end
+
+  // ---------------------------------------------------------------------------
   // Products r2 * conj(r1)
   // ---------------------------------------------------------------------------
 
   // The multipliers encode r2, so the subtracted term of the imaginary part
   // negates Booth digits instead of the operand
-  carry_save_t real_part [LANES];
-  carry_save_t imag_part [LANES];
+  logic [LANES-1:0][WIDTH-1:0] real_sum;
+  logic [LANES-1:0][WIDTH-1:0] real_carry;
+  logic [LANES-1:0][WIDTH-1:0] imag_sum;
+  logic [LANES-1:0][WIDTH-1:0] imag_carry;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [15:0]      i1;
@@ -128,12 +165,14 @@ module motion_estimator #(
     logic [WIDTH-1:0] iq_sum;
     logic [WIDTH-1:0] iq_carry;
     carry_save_t      real_partial;
+    carry_save_t      real_total;
     carry_save_t      imag_partial;
+    carry_save_t      imag_total;
 
-    assign i1 = motion_r1[lane*32 +: 16];
-    assign q1 = motion_r1[lane*32+16 +: 16];
-    assign i2 = motion_r2[lane*32 +: 16];
-    assign q2 = motion_r2[lane*32+16 +: 16];
+    assign i1 = operand_r1[lane*32 +: 16];
+    assign q1 = operand_r1[lane*32+16 +: 16];
+    assign i2 = operand_r2[lane*32 +: 16];
+    assign q2 = operand_r2[lane*32+16 +: 16];
 
     booth_multiplier #(.WIDTH(WIDTH)) u_ii (
       .multiplicand (i1),
@@ -167,10 +206,14 @@ module motion_estimator #(
       .carry        (iq_carry)
     );
 
-    assign real_partial    = compress(ii_sum, ii_carry, qq_sum);
-    assign real_part[lane] = compress(real_partial.sum, real_partial.carry, qq_carry);
-    assign imag_partial    = compress(qi_sum, qi_carry, iq_sum);
-    assign imag_part[lane] = compress(imag_partial.sum, imag_partial.carry, iq_carry);
+    assign real_partial     = compress(ii_sum, ii_carry, qq_sum);
+    assign real_total       = compress(real_partial.sum, real_partial.carry, qq_carry);
+    assign imag_partial     = compress(qi_sum, qi_carry, iq_sum);
+    assign imag_total       = compress(imag_partial.sum, imag_partial.carry, iq_carry);
+    assign real_sum[lane]   = real_total.sum;
+    assign real_carry[lane] = real_total.carry;
+    assign imag_sum[lane]   = imag_total.sum;
+    assign imag_carry[lane] = imag_total.carry;
   end
 
   // Lane sum
@@ -181,13 +224,15 @@ module motion_estimator #(
     carry_save_t real_upper;
     carry_save_t imag_upper;
 
-    assign real_upper = compress(real_part[0].sum, real_part[0].carry, real_part[1].sum);
-    assign slot_real  = compress(real_upper.sum, real_upper.carry, real_part[1].carry);
-    assign imag_upper = compress(imag_part[0].sum, imag_part[0].carry, imag_part[1].sum);
-    assign slot_imag  = compress(imag_upper.sum, imag_upper.carry, imag_part[1].carry);
+    assign real_upper = compress(real_sum[0], real_carry[0], real_sum[1]);
+    assign slot_real  = compress(real_upper.sum, real_upper.carry, real_carry[1]);
+    assign imag_upper = compress(imag_sum[0], imag_carry[0], imag_sum[1]);
+    assign slot_imag  = compress(imag_upper.sum, imag_upper.carry, imag_carry[1]);
   end else begin : g_single_lane
-    assign slot_real = real_part[0];
-    assign slot_imag = imag_part[0];
+    assign slot_real.sum   = real_sum[0];
+    assign slot_real.carry = real_carry[0];
+    assign slot_imag.sum   = imag_sum[0];
+    assign slot_imag.carry = imag_carry[0];
   end
 
   // ---------------------------------------------------------------------------
@@ -202,7 +247,7 @@ module motion_estimator #(
 
   clock_gate u_product_gate (
     .clk         (unit_clk),
-    .enable      (slot_valid),
+    .enable      (operand_valid),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
@@ -210,8 +255,8 @@ module motion_estimator #(
   always_ff @(posedge product_clk) begin
     product_real    <= slot_real;
     product_imag    <= slot_imag;
-    product_line    <= op_line;
-    product_segment <= op_beat[7:4];
+    product_line    <= operand_line;
+    product_segment <= operand_segment;
   end
 
   // ---------------------------------------------------------------------------
@@ -253,11 +298,12 @@ module motion_estimator #(
     .gated_clk   (accumulate_clk)
   );
 
-  // The first slot of a segment loads instead of adding. Idle cycles would
-  // add zero from the isolated operands, so no hold is needed here.
+  // The first slot of a segment loads instead of adding, with the select
+  // behind the adder to keep it off the carry path. Idle cycles would add
+  // zero from the isolated operands, so no hold is needed here.
   always_ff @(posedge accumulate_clk) begin
-    total_real <= (sum_first ? 40'sd0 : total_real) + 40'(sum_real);
-    total_imag <= (sum_first ? 40'sd0 : total_imag) + 40'(sum_imag);
+    total_real <= sum_first ? 40'(sum_real) : total_real + 40'(sum_real);
+    total_imag <= sum_first ? 40'(sum_imag) : total_imag + 40'(sum_imag);
   end
 
   // Tags and the code controls are loaded one cycle ahead of the sums and

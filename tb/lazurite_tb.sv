@@ -14,7 +14,6 @@ module lazurite_tb;
   localparam int EXPECT_DEPTH     = 8192;
   localparam int BUS_RING         = 256;
   localparam int READY_RING       = 8192;
-  localparam int OUT_DEPTH        = 8;
   localparam int LATENCY_LIMIT    = 9;
   localparam int LINE_BEATS       = 256;
   localparam int ERROR_LIMIT      = 20;
@@ -364,7 +363,8 @@ module lazurite_tb;
       if (!up_valid || up_data !== up_data_seen || up_line !== up_line_seen || up_last !== up_last_seen)
         fail("uplink beat changed while stalled");
     end
-    if (checking && in_flight.size() > OUT_DEPTH)
+    // The uplink holds 7 + LANES beats
+    if (checking && lanes > 0 && in_flight.size() > 7 + lanes)
       fail($sformatf("%0d pulse-3 beats accepted without output credit", in_flight.size()));
 
     // Nothing accepted or offered while the compute side is in reset
