@@ -1,0 +1,53 @@
+# =============================================================================
+# layout_picture.py  PNG of instance outlines for the README
+# =============================================================================
+
+# Usage: python3 scripts/layout_picture.py BOXES PNG, with the klayout module
+
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+boxes_path, png_path = sys.argv[1:3]
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("lazurite")
+layers = {
+    "die": layout.layer(1, 0),
+    "cell": layout.layer(2, 0),
+    "macro": layout.layer(3, 0),
+    "pin": layout.layer(4, 0),
+}
+
+with open(boxes_path) as boxes:
+    for line in boxes:
+        kind, *corners = line.split()
+        x0, y0, x1, y1 = (int(value) for value in corners)
+        top.shapes(layers[kind]).insert(db.Box(x0, y0, x1, y1))
+
+# Pins are tiny at this scale, so they are drawn as 12 um squares
+pins = db.Region(top.shapes(layers["pin"])).sized(6000)
+top.shapes(layers["pin"]).clear()
+top.shapes(layers["pin"]).insert(pins)
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+index = view.show_layout(layout, False)
+
+colours = {"die": 0x000000, "cell": 0x7a9cc6, "macro": 0xb07040, "pin": 0xd02020}
+for name, layer_index in layers.items():
+    properties = lay.LayerPropertiesNode()
+    properties.source_layer_index = layer_index
+    properties.source_cellview = index
+    properties.fill_color = colours[name]
+    properties.frame_color = colours[name]
+    properties.dither_pattern = 1 if name == "die" else 0
+    properties.width = 1
+    view.insert_layer(view.end_layers(), properties)
+
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_path, 900, 600)
