@@ -19,7 +19,7 @@ CONFIG := flow/config.tcl
 SDC    := constraints/func.sdc
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth floorplan pdn scan place design early check-floorplan check-floorplan-fault ci clean FORCE
+.PHONY: all synth floorplan pdn scan place design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
 
 all: place
 
@@ -96,7 +96,14 @@ check-floorplan-fault: $(BUILD)/scan.odb
 	  echo "check_floorplan passed a flipped macro"; exit 1; fi
 	@grep "FAIL  orientation_u_buf1" $(BUILD)/fault/check.log
 
-ci: design check-floorplan check-floorplan-fault early
+# No control output may be unknown after reset; the check must fail when
+# one flop loses its reset
+reset-xcheck: $(BUILD)/synth.v
+	python3 scripts/reset_xcheck.py $(BUILD)/synth.v $(BUILD)/xcheck
+	@if python3 scripts/reset_xcheck.py $(BUILD)/synth.v $(BUILD)/xcheck_fault --fault > $(BUILD)/xcheck_fault.log 2>&1; then \
+	  echo "reset_xcheck passed a flop without reset"; exit 1; fi
+
+ci: design check-floorplan check-floorplan-fault reset-xcheck early
 
 clean:
 	rm -rf $(BUILD)

@@ -45,7 +45,10 @@ check_placement -verbose
 # Reports
 # -----------------------------------------------------------------------------
 
+# Functional mode again
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
+
 set report $build/place_timing.txt
 report_worst_slack -max -digits 3                                            > $report
 report_tns -digits 3                                                        >> $report

@@ -149,8 +149,11 @@ module egress #(
 
   beat_t up_beat;
 
-  always_ff @(posedge egress_clk) begin
-    if (load_skid) begin
+  // Reset, so that up_line and up_last are known with up_valid low
+  always_ff @(posedge egress_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      up_beat <= '0;
+    end else if (load_skid) begin
       up_beat <= skid_entry[skid_head];
     end else if (load_beat) begin
       up_beat <= beat;
