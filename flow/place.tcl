@@ -38,6 +38,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -max_passes 10
+
+# Timing repair leaves some drivers weaker than their new loads need
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 check_placement -verbose
 
