@@ -19,7 +19,7 @@ CONFIG := flow/config.tcl
 SDC    := constraints/func.sdc
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth floorplan pdn scan place design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
 
 all: place
 
@@ -53,6 +53,7 @@ $(eval $(call inputs,floorplan,flow/floorplan.tcl $(CONFIG) $(BUILD)/synth.v))
 $(eval $(call inputs,pdn,flow/pdn.tcl $(CONFIG) $(BUILD)/floorplan.odb))
 $(eval $(call inputs,scan,flow/scan.tcl $(CONFIG) $(SDC) $(BUILD)/pdn.odb))
 $(eval $(call inputs,place,flow/place.tcl $(CONFIG) $(SDC) $(BUILD)/scan.odb))
+$(eval $(call inputs,cts,flow/cts.tcl $(CONFIG) $(SDC) $(BUILD)/place.odb))
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	$(call run,synth,$(YOSYS) flow/synth.tcl)
@@ -69,11 +70,15 @@ $(BUILD)/scan.odb: $(BUILD)/scan.inputs
 $(BUILD)/place.odb: $(BUILD)/place.inputs
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 
+$(BUILD)/cts.odb: $(BUILD)/cts.inputs
+	$(call run,cts,$(OPENROAD) flow/cts.tcl)
+
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn:       $(BUILD)/pdn.odb
 scan:      $(BUILD)/scan.odb
 place:     $(BUILD)/place.odb
+cts:       $(BUILD)/cts.odb
 
 # -----------------------------------------------------------------------------
 # Checks

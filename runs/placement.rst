@@ -89,5 +89,9 @@ because hold is repaired only after the clock tree (review finding R12 is
 read at that stage). The die grew with the operand registers from
 1,984.32 x 1,323.00 um to 2,001.60 x 1,334.34 um at 52.92% utilization.
 
+P5 repeats P4 on commit ``be1146c``, whose uplink register gained its reset
+for the four-state check. It reads -0.031 ns WNS and -0.058 ns TNS on the
+same CORDIC gain path, with 37,996 logic cells, and the same die.
+
 Not run yet: clock tree, routing, extraction and every sign-off check that
 needs a routed layout.
