@@ -19,7 +19,7 @@ CONFIG := flow/config.tcl
 SDC    := constraints/func.sdc
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: all synth floorplan pdn scan place cts groute droute final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
+.PHONY: all synth floorplan pdn scan place cts groute droute eco final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff picture vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
 
 all: gds
 
@@ -54,9 +54,10 @@ $(eval $(call inputs,pdn,flow/pdn.tcl $(CONFIG) $(BUILD)/floorplan.odb))
 $(eval $(call inputs,scan,flow/scan.tcl $(CONFIG) $(SDC) $(BUILD)/pdn.odb))
 $(eval $(call inputs,place,flow/place.tcl $(CONFIG) $(SDC) $(BUILD)/scan.odb))
 $(eval $(call inputs,cts,flow/cts.tcl $(CONFIG) $(SDC) $(BUILD)/place.odb))
-$(eval $(call inputs,groute,flow/groute.tcl $(CONFIG) $(SDC) $(BUILD)/cts.odb))
-$(eval $(call inputs,droute,flow/droute.tcl $(CONFIG) $(BUILD)/groute.odb))
-$(eval $(call inputs,final,flow/final.tcl $(CONFIG) $(SDC) $(BUILD)/route.odb))
+$(eval $(call inputs,groute,flow/groute.tcl flow/procs.tcl $(CONFIG) $(SDC) $(BUILD)/cts.odb))
+$(eval $(call inputs,droute,flow/droute.tcl flow/procs.tcl $(CONFIG) $(BUILD)/groute.odb))
+$(eval $(call inputs,eco,flow/eco_extract.tcl flow/eco.tcl flow/procs.tcl $(CONFIG) $(SDC) $(BUILD)/route.odb))
+$(eval $(call inputs,final,flow/final.tcl flow/procs.tcl $(CONFIG) $(SDC) $(BUILD)/eco.odb))
 $(eval $(call inputs,gds,flow/stream.py $(BUILD)/final.def))
 
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
@@ -83,6 +84,11 @@ $(BUILD)/groute.odb: $(BUILD)/groute.inputs
 $(BUILD)/route.odb: $(BUILD)/droute.inputs
 	$(call run,droute,$(OPENROAD) flow/droute.tcl)
 
+# The ECO extracts in a session of its own, see flow/eco_extract.tcl
+$(BUILD)/eco.odb: $(BUILD)/eco.inputs
+	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
+	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.inputs
 	$(call run,final,$(OPENROAD) flow/final.tcl)
 
@@ -107,6 +113,7 @@ place:     $(BUILD)/place.odb
 cts:       $(BUILD)/cts.odb
 groute:    $(BUILD)/groute.odb
 droute:    $(BUILD)/route.odb
+eco:       $(BUILD)/eco.odb
 final:     $(BUILD)/final.odb
 gds:       $(BUILD)/final.gds
 
@@ -148,11 +155,13 @@ DIE_HEIGHT  := 1334.34
 DIE_MARGIN  := 30.24
 CHECKS      := build/checks
 SPEF        := $(BUILD)/final.spef
+SPEF_SLOW   := $(BUILD)/final_slow.spef
+SPEF_FAST   := $(BUILD)/final_fast.spef
 
-# The extracted parasitics hold one nominal corner, so every corner reads them
+# Each corner reads its own parasitics, see write_corner_spefs in flow/procs.tcl
 clock-tree: $(BUILD)/final.odb
 	python3 scripts/clock_tree.py --database $(BUILD)/final.odb --out $(CHECKS)/clock_tree \
-	  --spef slow=$(SPEF) --spef typ=$(SPEF) --spef fast=$(SPEF)
+	  --spef slow=$(SPEF_SLOW) --spef typ=$(SPEF) --spef fast=$(SPEF_FAST)
 
 # The check must fail once the buffers above u_coef are delay cells
 clock-tree-fault: $(BUILD)/final.odb
@@ -160,7 +169,7 @@ clock-tree-fault: $(BUILD)/final.odb
 	DATABASE=$(BUILD)/final.odb FAULT_DATABASE=$(CHECKS)/clock_tree_fault/final.odb \
 	  openroad -exit -no_init -threads 1 tests/clock_tree_fault.tcl > $(CHECKS)/clock_tree_fault/damage.log 2>&1
 	@if python3 scripts/clock_tree.py --database $(CHECKS)/clock_tree_fault/final.odb --out $(CHECKS)/clock_tree_fault \
-	  --corners slow --spef slow=$(SPEF) > $(CHECKS)/clock_tree_fault/check.log 2>&1; then \
+	  --corners slow --spef slow=$(SPEF_SLOW) > $(CHECKS)/clock_tree_fault/check.log 2>&1; then \
 	  echo "clock_tree passed a slowed path to u_coef"; exit 1; fi
 	@grep "FAIL  clk_insertion" $(CHECKS)/clock_tree_fault/clock_tree_slow.txt
 
@@ -229,6 +238,10 @@ own-checks: $(BUILD)/final.gds
 signoff: signoff-run own-checks
 
 ci: design check-floorplan check-floorplan-fault reset-xcheck early
+
+# Picture of the routed GDS for the README and runs/
+picture: $(BUILD)/final.gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/layout.png
 
 # Bench vectors from the reference model
 vectors:

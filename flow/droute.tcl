@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/config.tcl
+source flow/procs.tcl
 
 read_liberty $cell_lib(slow)
 foreach lib $macro_libs(slow) {
@@ -25,23 +26,4 @@ check_placement -verbose
 # Detailed routing
 # -----------------------------------------------------------------------------
 
-set route_options [list \
-  -output_drc $build/droute_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1]
-detailed_route {*}$route_options
-write_db $build/route.odb
-
-# Each round of antenna repair needs room for its diodes, so the filler
-# cells come out and go back in, and the changed nets are routed again
-for {set round 0} {$round < 3} {incr round} {
-  if {![check_antennas -report_file $build/droute_antenna_$round.txt]} break
-  remove_fillers
-  repair_antennas -iterations 1 -ratio_margin 20
-  filler_placement $filler_cells
-  global_connect
-  check_placement -verbose
-  detailed_route {*}$route_options
-  write_db $build/route.odb
-}
-check_antennas -report_file $build/droute_antenna.txt
+route_with_antennas droute $build/route.odb

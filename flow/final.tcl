@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/config.tcl
+source flow/procs.tcl
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -11,7 +12,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $build/route.odb
+read_db $build/eco.odb
 
 global_connect
 
@@ -29,12 +30,11 @@ write_verilog -remove_cells $filler_cells $build/final.v
 # Parasitics and timing
 # -----------------------------------------------------------------------------
 
-# The platform's rules hold one nominal corner, so this SPEF serves the
-# flow's own reports only and sign-off extracts its corners afresh
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
+# Nominal, slow and fast parasitics as sign-off derives them, for the
+# flow's reports and the own checks; sign-off extracts its corners afresh
+write_corner_spefs $build/final
+read_spef -corner slow $build/final_slow.spef
+read_spef -corner fast $build/final_fast.spef
 
 set ::clock_tree_built 1
 source constraints/func.sdc

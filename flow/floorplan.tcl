@@ -49,7 +49,7 @@ foreach inst [$block getInsts] {
 #   (a H - 2 m) (H - 2 m) = A
 # The margin is a whole number of rows and of sites, so the rows and the
 # tracks start on the die's own grid. At LANES = 1 the scan netlist holds
-# 658,252 um2 of cells beside 650,899 um2 of macros, for a core of
+# 657,499 um2 of cells beside 650,899 um2 of macros, for a core of
 # 1941.12 x 1273.86 um in a die of 2001.60 x 1334.34 um. LANES = 2 would
 # hold 883,176 um2 of cells, for a die of 2160.48 x 1440.18 um.
 set dbu [$block getDbUnitsPerMicron]

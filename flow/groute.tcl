@@ -3,6 +3,7 @@
 # =============================================================================
 
 source flow/config.tcl
+source flow/procs.tcl
 
 define_corners slow fast
 foreach corner {slow fast} {
@@ -59,23 +60,8 @@ repair_timing -setup -repair_tns 100 -max_passes 10
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5
 
-# repair_design does not hold the macro inputs to their own 0.6 ns slew
-# limit, only to Liberty's 2.51 ns for cells, and write data and addresses
-# run the length of a channel. Weak buffers driving a macro input too slowly
-# become sg13g2_buf_8 before hold repair.
-set strong  [[ord::get_db] findMaster sg13g2_buf_8]
-set swapped 0
-foreach pin [get_pins -of_objects [get_cells *.u_macro] -filter "direction==input"] {
-  if {[get_property $pin slew_max] < 0.45} continue
-  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-    if {[regexp {^sg13g2_buf_[124]$} [[$inst getMaster] getName]]} {
-      $inst swapMaster $strong
-      incr swapped
-    }
-  }
-}
-puts "Macro input drivers strengthened: $swapped"
+# Weak drivers of macro inputs and long nets, see flow/procs.tcl
+strengthen_drivers
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion_repair.rpt
@@ -92,6 +78,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5
+strengthen_drivers
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/groute_congestion_antenna.rpt
 check_antennas -report_file $build/groute_antenna.txt

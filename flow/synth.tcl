@@ -27,6 +27,12 @@ hierarchy -check -top $design_name
 # Generic synthesis
 # -----------------------------------------------------------------------------
 
+# Register arrays become registers one word each before synthesis, whose
+# memory sharing would otherwise pair words into wider rows and give their
+# registers names that do not match the RTL's words
+memory_collect
+memory_map
+
 synth -top $design_name -flatten -noabc -extra-map +/choices/kogge-stone.v
 opt_clean -purge
 
@@ -51,7 +57,6 @@ abc -D $clock_period_ps -liberty $cell_lib(slow) -constr $build/abc.constr {*}$d
 opt_clean -purge
 
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-splitnets -ports
 opt_clean -purge
 check -assert -mapped
 

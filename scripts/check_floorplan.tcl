@@ -238,7 +238,7 @@ set lengths  {}
 set on_chain 0
 set problems {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  set net    [input_net [$block findBTerm "scan_in\\\[$chain\\\]"]]
+  set net    [input_net [$block findBTerm "scan_in\[$chain\]"]]
   set length 0
   set roots  {}
   set last   ""
@@ -248,7 +248,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     foreach entry [loads $net] {
       lassign $entry kind load
       if {$kind eq "port"} {
-        if {[$load getName] eq "scan_out\\\[$chain\\\]"} {
+        if {[$load getName] eq "scan_out\[$chain\]"} {
           set output 1
         }
       } elseif {[[$load getMTerm] getName] eq "SCD"} {

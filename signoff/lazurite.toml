@@ -6,10 +6,15 @@ include  = "signoff/lazurite.limits.toml"
 design   = "design.json"
 patience = 3
 
+# The build folder can be changed to judge a second layout beside the
+# first: signoff run signoff/lazurite.toml -D build=build/OTHER
+[vars]
+build = "build/lazurite"
+
 [files]
-synth = "build/lazurite/synth.v"
-odb   = "build/lazurite/final.odb"
-gds   = "build/lazurite/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -94,3 +99,12 @@ reason = "SEQ and NONSEQ transfers are treated alike, so only htrans[1] is decod
 what   = "unread_input"
 names  = ["ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no register holds more than write data bits 3:0 (CTRL 1:0, CODE 3:0, and any TAGERR write clears)"
+
+# -----------------------------------------------------------------------------
+# Decks
+# -----------------------------------------------------------------------------
+
+# The kit's extra DRC rules run on one core and take over an hour on this
+# die; the release run leaves them out above 10,000 cells as well
+[decks]
+extra_rules = false
