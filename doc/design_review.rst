@@ -90,3 +90,37 @@ control, clock gating and reset handling. Bench runs are named by their
 |      | the other side reads it, giving a mixed  |          | finished, and the 100 ns minimum reset | clock-domain crossings         |
 |      | address, write data or read data.        |          | lengths cover the handshake.           |                                |
 +------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+
+2 Results from the routed layout
+================================
+
+The rows whose cover needs the layout were read from sign-off run F1 and the
+own checks on the same build (runs/signoff.rst), made by the flow of commit
+``9ce08f7``.
+
++------+-----------------------------------------------------------------------+--------+
+| ID   | Measured                                                              | Result |
++======+=======================================================================+========+
+| R3   | Removal from ``hresetn`` to the bridge's acknowledge synchronizer:    | met    |
+|      | +0.449, +0.240 and +0.120 ns at slow, typical and fast, in both       |        |
+|      | modes; recovery at every corner at least +3.87 ns.                    |        |
++------+-----------------------------------------------------------------------+--------+
+| R4   | ``make power-ratios`` on the routed netlist with the typical corner's | met    |
+|      | extracted parasitics: idle 7.49% and half load 53.79% of full load    |        |
+|      | (18.90 mW of standard cells), against 15% and 60%.                    |        |
++------+-----------------------------------------------------------------------+--------+
+| R11  | Clock-pin slew at typical at most 142.1 ps against 150 ps, over all   | met    |
+|      | 4,214 register clock pins. The tree itself misses 2.7 ns insertion    |        |
+|      | and 0.6 ns skew at slow (2.798 and 0.624 ns), see runs/clock_tree.rst.|        |
++------+-----------------------------------------------------------------------+--------+
+| R12  | The worst hold path at every corner ends on a macro input, ``u_coef`` | met    |
+|      | ``A_DIN[56]``: +0.148 ns at slow and +0.039 ns at fast, in both       |        |
+|      | modes.                                                                |        |
++------+-----------------------------------------------------------------------+--------+
+| S1   | Output budgets hold at every corner: worst output setup +3.154 ns     | met    |
+|      | and output hold +0.152 ns, both on ``up_data``. The setup misses at   |        |
+|      | slow are internal to the motion estimator.                            |        |
++------+-----------------------------------------------------------------------+--------+
+| S3   | Sign-off's ``crossings`` finds the listed schemes on the final        | met    |
+|      | netlist: every item passes.                                           |        |
++------+-----------------------------------------------------------------------+--------+

@@ -31,6 +31,11 @@ Both values build and work. The trial synthesis counts the cells at both
 values, and ``LANES`` is then set to the value whose count lies nearest
 33,000. The floorplan in section 8 is derived for the value chosen.
 
+The RTL is frozen at ``LANES`` = 1: the files under ``rtl/`` are those of
+commit ``be1146c``, and the outline of section 8.1 is frozen with them. A
+change to the RTL after the freeze needs a reason from a report or a failing
+test, and a new outline derivation if the scan netlist's area changes.
+
 2 Stream order and number formats
 =================================
 
@@ -605,19 +610,20 @@ area A,
 is solved for H. The core height is then rounded to whole rows and the core
 width to whole sites.
 
-The table gives the derivation for the frozen scan netlist at ``LANES`` = 1.
+The table gives the derivation for the frozen scan netlist at ``LANES`` = 1,
+as ``make floorplan`` reports it (``build/lazurite/floorplan.txt``).
 
 ==================================  ======================
 Quantity                            Value
 ==================================  ======================
-Standard-cell area, scan netlist    658,251.6 um²
+Standard-cell area, scan netlist    657,498.6 um²
 Macro area                          650,898.7 um²
-Core area at 53%                    2,470,095 um²
-H solved                            1,333.69 um
+Core area at 53%                    2,468,674 um²
+H solved                            1,333.32 um
 Core, rounded                       1,941.12 × 1,273.86 um
 Die                                 2,001.60 × 1,334.34 um
 Aspect ratio                        1.5001
-Utilization as built                52.94%
+Utilization as built                52.91%
 ==================================  ======================
 
 The utilization reported at sign-off counts the cells after clock tree

@@ -56,7 +56,27 @@ C2          typical              1.23 to 1.81        0.41       pass
 C2          fast                 0.86 to 1.36        0.39       pass
 ==========  ===================  ==================  =========  =========
 
-The C2 figures on the routed, extracted tree are in runs/signoff.rst. The
-insertion margin at the slow corner is about 0.13 ns, and the motion
-estimator's registers sit at the early end of the spread, which costs its
-multiplier paths about 0.3 ns of setup.
+The insertion margin at the slow corner was about 0.13 ns on placement
+parasitics, and the motion estimator's registers sit at the early end of the
+spread, which costs its multiplier paths about 0.3 ns of setup.
+
+3 The routed tree (F1)
+======================
+
+``make clock-tree`` on the routed layout of F1 (flow of commit ``9ce08f7``),
+with the extracted parasitics of each corner as sign-off derives them:
+
+==========  ===================  ==================  =========  =========
+Tree        Corner               Insertion (ns)      Skew (ns)  Result
+==========  ===================  ==================  =========  =========
+C2 routed   slow                 1.911 to 2.798      0.624      fail
+C2 routed   typical              1.204 to 1.829      0.452      pass
+C2 routed   fast                 0.807 to 1.276      0.348      pass
+==========  ===================  ==================  =========  =========
+
+Routing added about 0.23 ns to the latest arrival at the slow corner. The
+104 sinks above 2.7 ns are line-buffer registers in the channels, all behind
+24 ``sg13g2_buf_4`` delay stages that the stage added because their leaves
+arrived before 2.15 ns on placement parasitics (runs/routing.rst, section 5).
+Sign-off's own clock checks pass on the same layout: 142.1 ps of clock-pin
+slew at typical and port registers within 0.129 ns of the mean arrival.

@@ -5,9 +5,19 @@ Runs
 The table lists every flow run that decided something, in order. Timing is
 the ``func`` mode at the slow corner (1.08 V, 125 C) with 5% derates and
 0.26 ns setup uncertainty, from ``report_worst_slack`` and ``report_tns`` on
-placement parasitics with ideal clocks. Hold is reported before any hold
-repair, except for C1, which repairs it at both corners. Overflow and DRC counts need global and detailed routing, which no
-run has reached yet.
+placement parasitics with ideal clocks up to P5. From C1 on, clocks are
+propagated and hold is that of the fast corner after repair at both corners;
+the clock-tree runs use placement parasitics and the routing runs global-route
+estimates. Hold up to P5 is reported before any hold repair. DRC is the
+router's own violation count after detailed routing; the sign-off figures
+are in runs/signoff.rst. S0 and F1 are sign-off runs, with their setup
+slack at the slow corner and their hold slack at the fast one (S0 on the
+database of D2, F1 on that of E3). The ECO runs E1 to E3 give the flow's own
+figures on the layout they routed, extracted with the slow and fast
+parasitics that sign-off derives; E1 and E2 are the first round of two
+earlier ECO versions. From G3
+on, synthesis keeps the bused ports and maps register arrays word by word
+(runs/routing.rst, section 3).
 
 =====  =========================  ==========  =========  ==========  =========  ========  =====  ============  ==========================
 Run    RTL                        Stage       WNS (ns)   TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)    Record
@@ -19,8 +29,20 @@ P3     motion and gain operands   placement   -0.800     -35.424     -0.657     
 P4     ``9f68bc0``                placement   -0.009     -0.022      -0.614     --        --     1,355,007     placement.rst
 P5     ``be1146c``                placement   -0.031     -0.058      -0.644     --        --     1,354,699     placement.rst
 C1     ``be1146c``                clock tree  -0.027     -0.027      +0.030     --        --     --            clock_tree.rst
+C2     ``be1146c``                clock tree  -0.001     -0.001      +0.050     --        --     --            clock_tree.rst
+G1     ``be1146c``                global rt.  -0.304     -2.700      -0.136     0         --     --            routing.rst
+G2     ``be1146c``                global rt.  -0.210     -0.381      -0.065     0         --     --            routing.rst
+D2     ``be1146c``                detail rt.  --         --          --         --        0      --            routing.rst
+S0     ``be1146c``                sign-off    -1.731     -27.5       -0.147     --        0      --            routing.rst
+G3     ``be1146c``                global rt.  -0.333     -0.964      +0.002     2         --     --            routing.rst
+D3     ``be1146c``                detail rt.  --         --          --         --        0      --            routing.rst
+E1     ``be1146c``                ECO         -1.896     -46.389     +0.018     --        0      --            routing.rst
+E2     ``be1146c``                ECO         -2.042     -45.529     +0.027     --        0      --            routing.rst
+E3     ``be1146c``                ECO         -1.282     -19.196     +0.026     --        0      --            routing.rst
+F1     ``be1146c``                sign-off    -1.093     -12.0       +0.039     --        0      787,802       signoff.rst
 =====  =========================  ==========  =========  ==========  =========  ========  =====  ============  ==========================
 
-Area is the synthesized netlist with macros for T1 and ``report_design_area``
-after placement and repair for P2, P4 and P5. P1 ran in a separate build folder
+Area is the synthesized netlist with macros for T1, ``report_design_area``
+after placement and repair for P2, P4 and P5, and sign-off's standard-cell
+area for F1. P1 ran in a separate build folder
 and its area report was not kept.
