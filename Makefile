@@ -8,7 +8,9 @@ SHELL       := /bin/bash
 
 BUILD   ?= build/lazurite
 LANES   ?=
-THREADS ?= 8
+# Placement and routing repeat exactly only at a fixed thread count; the
+# recorded figures (runs/signoff.csv) come from 14
+THREADS ?= 14
 export BUILD LANES
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
