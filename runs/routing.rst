@@ -143,3 +143,15 @@ estimator inconsistent (EST-0104), and removing them before it, with their
 guides cleared, left no global route to estimate from (EST-0005). The stages
 need to be chosen on routed estimates, in the clock-tree or global-route
 stage.
+
+Global-route estimates do show it: on the database of G3 the 104 late sinks
+arrive at 2.64 to 2.77 ns at the slow corner, the latest of all 4,161, within
+0.1 ns of their routed arrivals (median difference -0.03 ns). Trial G4 (a
+scratch build, not kept) therefore removed the stages in a session of its own
+between the clock tree and global routing: every ``clkdelay_*`` stage with a
+sink that arrives after 2.55 ns on global-route estimates (43 stages). Global
+routing then read -0.910 ns of setup (TNS -10.4 ns) and -0.254 ns of hold,
+against G3's -0.333 ns and +0.002 ns: the recovery path from the ``clk``
+reset synchronizer and the motion estimator's product paths both lost, since
+their capture registers now arrive earlier. Removing the stages alone is no
+fix; the tree needs its stages chosen with the paths they affect.

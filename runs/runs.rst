@@ -10,9 +10,10 @@ propagated and hold is that of the fast corner after repair at both corners;
 the clock-tree runs use placement parasitics and the routing runs global-route
 estimates. Hold up to P5 is reported before any hold repair. DRC is the
 router's own violation count after detailed routing; the sign-off figures
-are in runs/signoff.rst. S0 and F1 are sign-off runs, with their setup
+are in runs/signoff.rst. S0, F1 and F3 are sign-off runs, with their setup
 slack at the slow corner and their hold slack at the fast one (S0 on the
-database of D2, F1 on that of E3). The ECO runs E1 to E3 give the flow's own
+database of D2, F1 on that of E3, F3 on the same layout rebuilt from an empty
+build folder by ``make -k signoff``). The ECO runs E1 to E3 give the flow's own
 figures on the layout they routed, extracted with the slow and fast
 parasitics that sign-off derives; E1 and E2 are the first round of two
 earlier ECO versions. From G3
@@ -40,9 +41,11 @@ E1     ``be1146c``                ECO         -1.896     -46.389     +0.018     
 E2     ``be1146c``                ECO         -2.042     -45.529     +0.027     --        0      --            routing.rst
 E3     ``be1146c``                ECO         -1.282     -19.196     +0.026     --        0      --            routing.rst
 F1     ``be1146c``                sign-off    -1.093     -12.0       +0.039     --        0      787,802       signoff.rst
+G4     ``be1146c``                global rt.  -0.910     -10.406     -0.254     --        --     --            routing.rst
+F3     ``be1146c``                sign-off    -1.093     -12.0       +0.039     --        0      787,802       signoff.rst
 =====  =========================  ==========  =========  ==========  =========  ========  =====  ============  ==========================
 
 Area is the synthesized netlist with macros for T1, ``report_design_area``
 after placement and repair for P2, P4 and P5, and sign-off's standard-cell
-area for F1. P1 ran in a separate build folder
+area for F1 and F3. P1 ran in a separate build folder
 and its area report was not kept.
