@@ -21,7 +21,7 @@ CONFIG := flow/config.tcl
 SDC    := constraints/func.sdc
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: sram-access sram-access-fault views views-check views-fault all synth floorplan pdn scan place cts groute droute eco final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff picture vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
+.PHONY: eco-picture eco-signoff-run eco-own-checks eco-release eco-design eco-source eco-synth eco-patch eco-route eco-final eco-gds sram-access sram-access-fault views views-check views-fault all synth floorplan pdn scan place cts groute droute eco final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff picture vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
 
 all: gds
 
@@ -38,13 +38,16 @@ $(BUILD)/$(1).inputs: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Run a stage with its log and run time
-define run
-	@echo "== $(1)"
+# Run a stage with its log and run time, in the build folder or in another
+define run_in
+	@echo "== $(2)"
+	@mkdir -p $(1)
 	@start=$$(date +%s); \
-	$(2) > $(BUILD)/$(1).log 2>&1 || { tail -40 $(BUILD)/$(1).log; exit 1; }; \
-	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$(1).time
+	$(3) > $(1)/$(2).log 2>&1 || { tail -40 $(1)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(1)/$(2).time
 endef
+
+run = $(call run_in,$(BUILD),$(1),$(2))
 
 # -----------------------------------------------------------------------------
 # Flow
@@ -96,8 +99,8 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.inputs
 
 # Cell layouts and LEFs are named one by one, see flow/stream.py
 KIT_REFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-STREAM   := klayout -zz \
-  -rd def=$(BUILD)/final.def -rd gds=$(BUILD)/final.gds -rd top=lazurite \
+STREAM    = klayout -zz \
+  -rd def=$(1)/final.def -rd gds=$(1)/final.gds -rd top=lazurite \
   -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
   -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
   -rd lefs="$(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REFS)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT_REFS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(KIT_REFS)/sg13g2_sram/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef" \
@@ -105,7 +108,7 @@ STREAM   := klayout -zz \
   -r flow/stream.py
 
 $(BUILD)/final.gds: $(BUILD)/gds.inputs
-	$(call run,gds,$(STREAM))
+	$(call run,gds,$(call STREAM,$(BUILD)))
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -151,117 +154,143 @@ reset-xcheck: $(BUILD)/synth.v
 # Own checks on the final layout
 # -----------------------------------------------------------------------------
 
+# LAYOUT names the routed database that the checks and views read: release
+# 1.0 in the build folder by default, the release 1.1 ECO with LAYOUT=build/eco
+LAYOUT ?= $(BUILD)
+
 # Frozen outline, as the specification states it
 DIE_WIDTH   := 2001.60
 DIE_HEIGHT  := 1334.34
 DIE_MARGIN  := 30.24
-CHECKS      := build/checks
-SPEF        := $(BUILD)/final.spef
-SPEF_SLOW   := $(BUILD)/final_slow.spef
-SPEF_FAST   := $(BUILD)/final_fast.spef
+CHECKS      := $(LAYOUT)/checks
+SPEF        := $(LAYOUT)/final.spef
+SPEF_SLOW   := $(LAYOUT)/final_slow.spef
+SPEF_FAST   := $(LAYOUT)/final_fast.spef
+DESIGN      := $(if $(filter $(ECO),$(LAYOUT)),eco/design.json,design.json)
 
 # Each corner reads its own parasitics, see write_corner_spefs in flow/procs.tcl
-clock-tree: $(BUILD)/final.odb
-	python3 scripts/clock_tree.py --database $(BUILD)/final.odb --out $(CHECKS)/clock_tree \
+clock-tree: $(LAYOUT)/final.odb
+	python3 scripts/clock_tree.py --database $(LAYOUT)/final.odb --out $(CHECKS)/clock_tree \
 	  --spef slow=$(SPEF_SLOW) --spef typ=$(SPEF) --spef fast=$(SPEF_FAST)
 
 # The check must fail once the buffers above u_coef are delay cells
-clock-tree-fault: $(BUILD)/final.odb
+clock-tree-fault: $(LAYOUT)/final.odb
 	@mkdir -p $(CHECKS)/clock_tree_fault
-	DATABASE=$(BUILD)/final.odb FAULT_DATABASE=$(CHECKS)/clock_tree_fault/final.odb \
+	DATABASE=$(LAYOUT)/final.odb FAULT_DATABASE=$(CHECKS)/clock_tree_fault/final.odb \
 	  openroad -exit -no_init -threads 1 tests/clock_tree_fault.tcl > $(CHECKS)/clock_tree_fault/damage.log 2>&1
 	@if python3 scripts/clock_tree.py --database $(CHECKS)/clock_tree_fault/final.odb --out $(CHECKS)/clock_tree_fault \
 	  --corners slow --spef slow=$(SPEF_SLOW) > $(CHECKS)/clock_tree_fault/check.log 2>&1; then \
 	  echo "clock_tree passed a slowed path to u_coef"; exit 1; fi
 	@grep "FAIL  clk_insertion" $(CHECKS)/clock_tree_fault/clock_tree_slow.txt
 
-outline: $(BUILD)/floorplan.odb $(BUILD)/final.odb
-	FLOORPLAN=$(BUILD)/floorplan.odb DATABASE=$(BUILD)/final.odb DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
+# The floorplan is that of release 1.0 for both layouts
+outline: $(BUILD)/floorplan.odb $(LAYOUT)/final.odb
+	FLOORPLAN=$(BUILD)/floorplan.odb DATABASE=$(LAYOUT)/final.odb DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
 	  MARGIN=$(DIE_MARGIN) openroad -exit -no_init -threads 1 scripts/outline.tcl
 
 # The check must fail on a frozen width one site short
-outline-fault: $(BUILD)/floorplan.odb $(BUILD)/final.odb
+outline-fault: $(BUILD)/floorplan.odb $(LAYOUT)/final.odb
 	@mkdir -p $(CHECKS)
-	@if FLOORPLAN=$(BUILD)/floorplan.odb DATABASE=$(BUILD)/final.odb DIE_HEIGHT=$(DIE_HEIGHT) MARGIN=$(DIE_MARGIN) \
+	@if FLOORPLAN=$(BUILD)/floorplan.odb DATABASE=$(LAYOUT)/final.odb DIE_HEIGHT=$(DIE_HEIGHT) MARGIN=$(DIE_MARGIN) \
 	  DIE_WIDTH=$$(awk 'BEGIN { printf "%.2f", $(DIE_WIDTH) - 0.48 }') \
 	  openroad -exit -no_init -threads 1 scripts/outline.tcl > $(CHECKS)/outline_fault.log 2>&1; then \
 	  echo "outline passed a wrong frozen width"; exit 1; fi
 	@grep "FAIL  frozen_width" $(CHECKS)/outline_fault.log
 
 # Every chain must shift a pattern from scan_in to scan_out
-scan-shift: $(BUILD)/final.v
-	python3 scripts/scan_shift.py $(BUILD)/final.v --work $(CHECKS)/scan_shift --report $(CHECKS)/scan_shift.txt
+scan-shift: $(LAYOUT)/final.v
+	python3 scripts/scan_shift.py $(LAYOUT)/final.v --work $(CHECKS)/scan_shift --report $(CHECKS)/scan_shift.txt
 
 # The check must fail on a skipped flop and on a flop held in reset
-scan-shift-fault: $(BUILD)/final.v
-	@if python3 scripts/scan_shift.py $(BUILD)/final.v --work $(CHECKS)/scan_shift_skip --report $(CHECKS)/scan_shift_skip.txt \
+scan-shift-fault: $(LAYOUT)/final.v
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/scan_shift.py $(LAYOUT)/final.v --work $(CHECKS)/scan_shift_skip --report $(CHECKS)/scan_shift_skip.txt \
 	  --fault skip > $(CHECKS)/scan_shift_skip.log 2>&1; then \
 	  echo "scan_shift passed a skipped flop"; exit 1; fi
 	@grep -E "^chain 3: .* fans out to 2 scan inputs" $(CHECKS)/scan_shift_skip.txt
-	@if python3 scripts/scan_shift.py $(BUILD)/final.v --work $(CHECKS)/scan_shift_reset --report $(CHECKS)/scan_shift_reset.txt \
+	@if python3 scripts/scan_shift.py $(LAYOUT)/final.v --work $(CHECKS)/scan_shift_reset --report $(CHECKS)/scan_shift_reset.txt \
 	  --fault reset > $(CHECKS)/scan_shift_reset.log 2>&1; then \
 	  echo "scan_shift passed a flop held in reset"; exit 1; fi
 	@grep -E "^chain 3: [0-9]+ of [0-9]+ bits differ" $(CHECKS)/scan_shift_reset.txt
 
-# Idle and half-load power as shares of full load at the typical corner
-power-ratios: $(BUILD)/final.v $(BUILD)/final.odb
-	python3 scripts/power_ratios.py --netlist $(BUILD)/final.v --database $(BUILD)/final.odb \
-	  --spef $(SPEF) --out $(CHECKS)/power --jobs 4
+# Idle and half-load power as shares of full load at the typical corner,
+# from the bench of the layout's own design
+power-ratios: $(LAYOUT)/final.v $(LAYOUT)/final.odb
+	python3 scripts/power_ratios.py --netlist $(LAYOUT)/final.v --database $(LAYOUT)/final.odb \
+	  --design $(DESIGN) --spef $(SPEF) --out $(CHECKS)/power --jobs 4
 
 # The check must fail when the idle window carries the workload activity
-power-ratios-fault: $(BUILD)/final.v $(BUILD)/final.odb
+power-ratios-fault: $(LAYOUT)/final.v $(LAYOUT)/final.odb
 	@mkdir -p $(CHECKS)/power
-	@if python3 scripts/power_ratios.py --netlist $(BUILD)/final.v --database $(BUILD)/final.odb \
-	  --spef $(SPEF) --out $(CHECKS)/power --jobs 4 --fault > $(CHECKS)/power/fault.log 2>&1; then \
+	@if python3 scripts/power_ratios.py --netlist $(LAYOUT)/final.v --database $(LAYOUT)/final.odb \
+	  --design $(DESIGN) --spef $(SPEF) --out $(CHECKS)/power --jobs 4 --fault > $(CHECKS)/power/fault.log 2>&1; then \
 	  echo "power_ratios passed the workload activity in the idle window"; exit 1; fi
 	@grep "FAIL  idle_ratio" $(CHECKS)/power/fault/power_ratios.txt
 
 # The four-state reset check on the routed netlist, and its failure
-reset-xcheck-final: $(BUILD)/final.v
-	python3 scripts/reset_xcheck.py $(BUILD)/final.v $(CHECKS)/xcheck
-	@if python3 scripts/reset_xcheck.py $(BUILD)/final.v $(CHECKS)/xcheck_fault --fault > $(CHECKS)/xcheck_fault.log 2>&1; then \
+reset-xcheck-final: $(LAYOUT)/final.v
+	python3 scripts/reset_xcheck.py $(LAYOUT)/final.v $(CHECKS)/xcheck
+	@if python3 scripts/reset_xcheck.py $(LAYOUT)/final.v $(CHECKS)/xcheck_fault --fault > $(CHECKS)/xcheck_fault.log 2>&1; then \
 	  echo "reset_xcheck passed a flop without reset"; exit 1; fi
 
 # -----------------------------------------------------------------------------
 # Integration views
 # -----------------------------------------------------------------------------
 
-VIEWS      := $(BUILD)/views
+VIEWS      := $(LAYOUT)/views
 VIEW_FILES := $(addprefix $(VIEWS)/lazurite,.gds .lef .v _pg.v _slow.spef _typ.spef _fast.spef \
-                _func.sdc _shift.sdc _func_slow.lib _func_typ.lib _func_fast.lib)
+                _func_slow.sdc _func_typ.sdc _func_fast.sdc _shift_slow.sdc _shift_typ.sdc _shift_fast.sdc \
+                _func_slow.lib _func_typ.lib _func_fast.lib)
+VIEW_RUN    = BUILD=$(LAYOUT) $(OPENROAD)
 
 # The final stage writes the parasitics beside the database
-$(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef: $(BUILD)/final.odb
+$(LAYOUT)/final.spef $(LAYOUT)/final_slow.spef $(LAYOUT)/final_fast.spef: $(LAYOUT)/final.odb
 
-$(eval $(call inputs,views,flow/views.tcl flow/views_liberty.tcl $(CONFIG) constraints/func.sdc constraints/shift.sdc \
-  $(BUILD)/final.odb $(BUILD)/final.gds $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef))
+$(LAYOUT)/views.inputs: flow/views.tcl flow/views_liberty.tcl flow/views_sdc.tcl $(CONFIG) \
+  constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl \
+  $(LAYOUT)/final.odb $(LAYOUT)/final.gds $(LAYOUT)/final.spef $(LAYOUT)/final_slow.spef $(LAYOUT)/final_fast.spef FORCE
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Each timing model is written in a session of its own, see flow/views_liberty.tcl
-$(VIEW_FILES) &: $(BUILD)/views.inputs
-	$(call run,views,$(OPENROAD) flow/views.tcl)
-	$(call run,views_slow,CORNER=slow $(OPENROAD) flow/views_liberty.tcl)
-	$(call run,views_typ,CORNER=typ $(OPENROAD) flow/views_liberty.tcl)
-	$(call run,views_fast,CORNER=fast $(OPENROAD) flow/views_liberty.tcl)
+# Each timing model and each mode's constraints at a corner are written in
+# a session of their own, see flow/views_liberty.tcl and flow/views_sdc.tcl
+$(VIEW_FILES) &: $(LAYOUT)/views.inputs
+	$(call run_in,$(LAYOUT),views,$(VIEW_RUN) flow/views.tcl)
+	$(call run_in,$(LAYOUT),views_slow,CORNER=slow $(VIEW_RUN) flow/views_liberty.tcl)
+	$(call run_in,$(LAYOUT),views_typ,CORNER=typ $(VIEW_RUN) flow/views_liberty.tcl)
+	$(call run_in,$(LAYOUT),views_fast,CORNER=fast $(VIEW_RUN) flow/views_liberty.tcl)
+	$(call run_in,$(LAYOUT),views_func_slow,MODE=func CORNER=slow $(VIEW_RUN) flow/views_sdc.tcl)
+	$(call run_in,$(LAYOUT),views_func_typ,MODE=func CORNER=typ $(VIEW_RUN) flow/views_sdc.tcl)
+	$(call run_in,$(LAYOUT),views_func_fast,MODE=func CORNER=fast $(VIEW_RUN) flow/views_sdc.tcl)
+	$(call run_in,$(LAYOUT),views_shift_slow,MODE=shift CORNER=slow $(VIEW_RUN) flow/views_sdc.tcl)
+	$(call run_in,$(LAYOUT),views_shift_typ,MODE=shift CORNER=typ $(VIEW_RUN) flow/views_sdc.tcl)
+	$(call run_in,$(LAYOUT),views_shift_fast,MODE=shift CORNER=fast $(VIEW_RUN) flow/views_sdc.tcl)
 
 views: $(VIEW_FILES)
 
 views-check: $(VIEW_FILES)
 	python3 scripts/check_views.py $(VIEWS) --width $(DIE_WIDTH) --height $(DIE_HEIGHT)
 
-# The check must fail on a LEF with a renamed pin and on a fast model that
-# carries the slow corner's arcs
+# The check must fail on a LEF with a renamed pin, on a fast model that
+# carries the slow corner's arcs and on an SDC that sources the sign-off
+# helper
 views-fault: $(VIEW_FILES)
-	@mkdir -p $(BUILD)/views_fault
-	python3 tests/views_fault.py $(VIEWS) $(BUILD)/views_fault/pin --fault pin
-	@if python3 scripts/check_views.py $(BUILD)/views_fault/pin --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
-	  > $(BUILD)/views_fault/pin.log 2>&1; then \
+	@mkdir -p $(LAYOUT)/views_fault
+	python3 tests/views_fault.py $(VIEWS) $(LAYOUT)/views_fault/pin --fault pin
+	@if python3 scripts/check_views.py $(LAYOUT)/views_fault/pin --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
+	  > $(LAYOUT)/views_fault/pin.log 2>&1; then \
 	  echo "check_views passed a LEF with a renamed pin"; exit 1; fi
-	@grep "FAIL  pins_netlist  only in the LEF: up_valid_x" $(BUILD)/views_fault/pin.log
-	python3 tests/views_fault.py $(VIEWS) $(BUILD)/views_fault/corner --fault corner
-	@if python3 scripts/check_views.py $(BUILD)/views_fault/corner --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
-	  > $(BUILD)/views_fault/corner.log 2>&1; then \
+	@grep "FAIL  pins_netlist  only in the LEF: up_valid_x" $(LAYOUT)/views_fault/pin.log
+	python3 tests/views_fault.py $(VIEWS) $(LAYOUT)/views_fault/corner --fault corner
+	@if python3 scripts/check_views.py $(LAYOUT)/views_fault/corner --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
+	  > $(LAYOUT)/views_fault/corner.log 2>&1; then \
 	  echo "check_views passed a fast model with the slow arcs"; exit 1; fi
-	@grep "FAIL  corner_order" $(BUILD)/views_fault/corner.log
+	@grep "FAIL  corner_order" $(LAYOUT)/views_fault/corner.log
+	python3 tests/views_fault.py $(VIEWS) $(LAYOUT)/views_fault/source --fault source
+	@if python3 scripts/check_views.py $(LAYOUT)/views_fault/source --width $(DIE_WIDTH) --height $(DIE_HEIGHT) \
+	  > $(LAYOUT)/views_fault/source.log 2>&1; then \
+	  echo "check_views passed an SDC that sources the sign-off helper"; exit 1; fi
+	@grep "FAIL  stand_alone lazurite_func_slow.sdc  sources /opt/signoff/sdc.tcl" $(LAYOUT)/views_fault/source.log
 
 # -----------------------------------------------------------------------------
 # Line-buffer SRAM port usage
@@ -282,11 +311,88 @@ sram-access-fault:
 	@grep "FAIL  test=workload  u_line_buffer.u_buf1 read and written at one edge" $(CHECKS)/sram_access_fault/sram_access.txt
 
 # -----------------------------------------------------------------------------
+# Release 1.1 ECO
+# -----------------------------------------------------------------------------
+
+# The ECO patches a copy of the release 1.0 sources and changes the routed
+# release 1.0 database, so rtl/, tb/, model/ and tests/cases/ stay as they are
+ECO         := build/eco
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_CASES   := $(sort $(wildcard eco/tests/cases/*))
+ECO_COPIED  := design.json flow/synth.tcl flow/config.tcl $(RTL) $(sort $(shell find tb model tests/cases -type f))
+
+define eco_inputs
+$(ECO)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(ECO)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call eco_inputs,source,$(ECO_PATCHES) $(ECO_CASES) $(ECO_COPIED)))
+
+$(ECO_SRC)/design.json: $(ECO)/source.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/flow $(ECO_SRC)/tests
+	cp -r rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	cp flow/synth.tcl flow/config.tcl $(ECO_SRC)/flow/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	$(if $(ECO_CASES),cp $(ECO_CASES) $(ECO_SRC)/tests/cases/)
+	cp design.json $@
+
+# Synthesis of the changed RTL with the release 1.0 script, in the copy
+$(ECO)/synth.v: $(ECO_SRC)/design.json
+	$(call run_in,$(ECO),synth,(cd $(ECO_SRC) && BUILD=.. $(YOSYS) flow/synth.tcl))
+
+# Sign-off's extraction of the release 1.0 layout, which the ECO times on
+RELEASE_RC := build/signoff/release_extraction/parasitics
+
+$(RELEASE_RC)/slow_1p08V_125C.spef $(RELEASE_RC)/fast_1p32V_m40C.spef &: $(BUILD)/final.gds
+	$(SIGNOFF) -j $(THREADS) --only parasitics --out build/signoff/release_extraction
+
+# The patch: changed and new endpoints, their cones, and the cells they free
+CELL_LIB_TYP := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+$(eval $(call eco_inputs,patch,flow/eco_patch.py $(BUILD)/synth.v $(ECO)/synth.v $(BUILD)/final.def))
+
+$(ECO)/patch.tcl: $(ECO)/patch.inputs
+	$(call run_in,$(ECO),patch,python3 flow/eco_patch.py --before $(BUILD)/synth.v --after $(ECO)/synth.v \
+	  --layout $(BUILD)/final.def --liberty $(CELL_LIB_TYP) --tcl $@ --report $(ECO)/patch.txt)
+
+$(eval $(call eco_inputs,eco,flow/eco_functional.tcl flow/procs.tcl flow/wire_rc.tcl $(CONFIG) $(SDC) \
+  $(ECO)/patch.tcl $(BUILD)/final.odb $(RELEASE_RC)/slow_1p08V_125C.spef $(RELEASE_RC)/fast_1p32V_m40C.spef))
+
+$(ECO)/eco.odb: $(ECO)/eco.inputs
+	$(call run_in,$(ECO),eco,BUILD=$(ECO) RELEASE_BUILD=$(BUILD) RELEASE_PARASITICS=$(RELEASE_RC) \
+	  $(OPENROAD) flow/eco_functional.tcl)
+
+# Final database, netlist and parasitics, and the GDS, as for release 1.0
+$(eval $(call eco_inputs,final,flow/final.tcl flow/procs.tcl $(CONFIG) $(SDC) $(ECO)/eco.odb))
+
+$(ECO)/final.odb $(ECO)/final.def $(ECO)/final.v: $(ECO)/final.inputs
+	$(call run_in,$(ECO),final,BUILD=$(ECO) $(OPENROAD) flow/final.tcl)
+
+$(eval $(call eco_inputs,gds,flow/stream.py $(ECO)/final.def))
+
+$(ECO)/final.gds: $(ECO)/gds.inputs
+	$(call run_in,$(ECO),gds,$(call STREAM,$(ECO)))
+
+eco-source: $(ECO_SRC)/design.json
+eco-synth:  $(ECO)/synth.v
+eco-patch:  $(ECO)/patch.tcl
+eco-route:  $(ECO)/eco.odb
+eco-final:  $(ECO)/final.odb
+eco-gds:    $(ECO)/final.gds
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
-OWN_CHECKS := scan-shift scan-shift-fault reset-xcheck-final clock-tree clock-tree-fault outline outline-fault \
-              power-ratios power-ratios-fault views-check views-fault sram-access sram-access-fault
+ECO_SIGNOFF   := signoff run signoff/lazurite_eco.toml
+LAYOUT_CHECKS := scan-shift scan-shift-fault reset-xcheck-final clock-tree clock-tree-fault outline outline-fault \
+                 power-ratios power-ratios-fault views-check views-fault
+OWN_CHECKS    := $(LAYOUT_CHECKS) sram-access sram-access-fault
 
 # RECORD=--record renews runs/signoff.csv after a change that moves figures
 signoff-run: $(BUILD)/final.gds
@@ -296,15 +402,35 @@ signoff-run: $(BUILD)/final.gds
 own-checks: $(BUILD)/final.gds
 	$(MAKE) -k $(OWN_CHECKS)
 
-signoff: signoff-run own-checks
+# Release 1.1: the ECO's own configuration, and the layout checks on its
+# database
+eco-signoff-run: $(ECO)/final.gds
+	$(ECO_SIGNOFF) -j $(THREADS) $(RECORD) --out build/signoff/lazurite_eco
 
-ci: design sram-access sram-access-fault check-floorplan check-floorplan-fault reset-xcheck early
+eco-own-checks: $(ECO)/final.gds
+	$(MAKE) -k $(LAYOUT_CHECKS) LAYOUT=$(ECO)
+
+eco-release: $(ECO)/final.gds
+	$(ECO_SIGNOFF) -j $(THREADS) --release --out build/signoff/eco_release
+
+signoff: signoff-run own-checks eco-signoff-run eco-own-checks
+
+eco-design: $(ECO_SRC)/design.json
+	$(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+ci: design eco-design sram-access sram-access-fault check-floorplan check-floorplan-fault reset-xcheck early
 
 # Pictures of the routed GDS and of the placement by unit, for runs/
 picture: $(BUILD)/final.gds $(BUILD)/place.odb
 	$(PYTHON_EXE) scripts/gds_picture.py $(BUILD)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/layout.png
 	DATABASE=$(BUILD)/place.odb BOXES=$(BUILD)/place_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl > $(BUILD)/place_boxes.log
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/place_boxes.txt runs/placed.png
+
+# The release 1.1 layout with the cells that the ECO added
+eco-picture: $(ECO)/final.odb
+	DATABASE=$(ECO)/final.odb BOXES=$(ECO)/boxes.txt NEW_CELLS=$(ECO)/eco_cells.txt \
+	  openroad -exit -no_init scripts/layout_boxes.tcl > $(ECO)/boxes.log
+	$(PYTHON_EXE) scripts/layout_picture.py $(ECO)/boxes.txt runs/eco_layout.png
 
 # Bench vectors from the reference model
 vectors:

@@ -9,7 +9,12 @@ Each row below is a fault of the plan, shown with a concrete failing case,
 together with its fix and the run that covers it. Rows R1 to R12 come from the
 first reading of the plan, row R13 from its cell estimates, and rows S1 to S3
 from a second reading of its flow control, clock gating and reset handling.
-Row T1 comes from sign-off timing of the routed layout. Bench runs are named by their ``+test=`` argument.
+Row T1 comes from sign-off timing of the routed layout. Rows U1 to U9 come
+from the review of the release 1.1 change (SATCNT), in which concrete cases
+were worked through the interface specification, section 8, the
+specification, section 10, and the RTL patch, and from writing the release
+1.1 testbench against those sections. Bench runs are named by their
+``+test=`` argument.
 
 +------+------------------------------------------+----------+----------------------------------------+--------------------------------+
 | ID   | Failing case                             | Severity | Fix                                    | Covered by                     |
@@ -103,6 +108,50 @@ Row T1 comes from sign-off timing of the routed layout. Bench runs are named by 
 |      | Booth encoding, the multipliers and the  |          | unchanged.                             |                                |
 |      | sum of the four products share one       |          |                                        |                                |
 |      | cycle, and the placer spreads them.      |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| U1   | The release 1.1 bench and model are      | high     | ``eco/model.patch`` and                | release 1.1 bench, twelve runs |
+|      | those of release 1.0. They expect ID     |          | ``eco/tb.patch`` add SATCNT and the    | on the RTL and both netlists,  |
+|      | 0x4C43_0101, so seven runs fail on the   |          | new ID, the run test=satcnt is added   | mutants of the changed RTL     |
+|      | 1.1 RTL, and no run reaches SATCNT.      |          | and the vectors that read ID are       |                                |
+|      |                                          |          | generated again in ``eco/tests/``.     |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| U2   | The flag was said to fall one edge after | low      | Specification 10.2 says the flag falls | bench run test=satcnt (each    |
+|      | it rose. In a line of saturated samples  |          | at the first edge after the last       | pass of 2,048 saturated        |
+|      | it stays high for 512 cycles.            |          | saturated sample.                      | samples adds exactly 2,048)    |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| U3   | The two documents time the count from    | low      | Both give the edge that loads the beat | bench run test=satcnt, reads   |
+|      | different points ("two cycles after the  |          | into ``up_data`` or the skid buffer,   | during bursts bounded by the   |
+|      | sample leaves the combiner", "two edges  |          | and the port event: counted from the   | beats accepted                 |
+|      | after it leaves the lane"), and neither  |          | first edge after its beat is offered.  |                                |
+|      | ties it to a port.                       |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| U4   | The latency of 9 cycles was stated       | low      | 9 cycles at ``LANES`` = 1 and 8 at     | sign-off ``goals``             |
+|      | without ``LANES``, and is 8 at           |          | ``LANES`` = 2 in both documents.       | (``bench_max_latency_cycles``) |
+|      | ``LANES`` = 2.                           |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| U5   | After ``rst_n`` the count was said to    | low      | "until a saturated sample is           | bench run test=satcnt (count 0 |
+|      | stay 0 until a sample is produced, but   |          | produced".                             | after ``rst_n``, then 2,048)   |
+|      | an unsaturated sample leaves it at 0.    |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| U6   | Specification 10.2 tested the sum, not   | low      | Both documents test the rounded sum,   | bench run test=satcnt (groups  |
+|      | the rounded sum, so 32767.25 would       |          | with the examples 32767.5 (counted)    | at 32767, -32768, 32767.5 and  |
+|      | count. Ties at the limits were not       |          | and -32768.5 (not counted).            | -32768.5)                      |
+|      | given.                                   |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| U7   | A single sample counted one cycle before | low      | The table gives the rule for any       | bench run test=satcnt (clear   |
+|      | a clearing write's access cycle is       |          | sample near a write: cleared before    | during a burst, N or N + 1)    |
+|      | cleared, a case that the table covered   |          | the access cycle, kept from it on,     |                                |
+|      | only "during a burst".                   |          | order free.                            |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| U8   | The clear-meets-sample outcome cannot be | low      | Interface 8.2 states that reads and    | bench run test=satcnt (a read  |
+|      | checked from the documents, because they |          | writes are performed in one access     | and a write at one phase of    |
+|      | do not say in which cycle a read and a   |          | cycle reached by the same path, and    | both clocks)                   |
+|      | write act, nor whether a read includes   |          | that a read does not include the       |                                |
+|      | the sample counted in its own cycle.     |          | sample counted at its own edge.        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| U9   | ``hresetn`` during a clearing write said | low      | Where it takes effect, it acts in its  | bench run test=satcnt          |
+|      | "once or not at all" but gave no cycle   |          | access cycle like any write.           | (``hresetn`` across a clearing |
+|      | for the case where it takes effect.      |          |                                        | write)                         |
 +------+------------------------------------------+----------+----------------------------------------+--------------------------------+
 
 2 Results from the routed layout

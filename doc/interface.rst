@@ -190,16 +190,23 @@ and L is the line (0 to 3).
 ===============  ===============  ======  ==============  ========================================
 Offset           Name             Access  Reset           Fields
 ===============  ===============  ======  ==============  ========================================
-0x000            ID               RO      0x4C43_010n     [31:16] 0x4C43, [15:8] 0x01,
+0x000            ID               RO      0x4C43_0r0n     [31:16] 0x4C43, [15:8] RELEASE,
                                                           [7:0] ``LANES`` (n = ``LANES``)
 0x004            CTRL             RW      0x0000_0000     section 5.2
 0x008            STATUS           RO      0x0000_0001     section 5.3
 0x00C            TAGERR           RW      0x0000_0000     [15:0] dropped beats, saturating at
                                                           0xFFFF, any write clears
 0x010            CODE             RW      0x0000_0000     [1:0] pulse-1 code, [3:2] pulse-2 code
+0x014            SATCNT           RW      0x0000_0000     [15:0] saturated output samples,
+                                                          saturating at 0xFFFF, any write clears
+                                                          (release 1.1 only, section 8)
 0x040 + 8·L      WEIGHT_C1_L      RO      0x0000_0400     [15:0] c1.re, [31:16] c1.im
 0x044 + 8·L      WEIGHT_C3_L      RO      0x0000_0400     [15:0] c3.re, [31:16] c3.im
 ===============  ===============  ======  ==============  ========================================
+
+The RELEASE field of ID reads 0x01 in release 1.0 and 0x02 in release 1.1,
+so r in the reset value is the release. In release 1.0 offset 0x014 holds no
+register and reads 0.
 
 The codes in CODE are the phase codes of pulses 1 and 2 in multiples of 90°.
 The sequence uses s = (code_p2 - code_p1) mod 4, latched when it starts. A
@@ -305,3 +312,99 @@ reset through a two-stage synchronizer and one more ``hclk`` register. A
 transfer that starts at one of the first three ``hclk`` edges after the
 release ends with ERROR, one at the fifth edge or later is performed, and one
 at the fourth edge can end either way, depending on the synchronizer.
+
+8 Release 1.1
+=============
+
+Release 1.1 is release 1.0 with one register added. The scanner's software
+sets the receive gain from how often the combined output clips, so the block
+counts the output samples whose rounded sum was saturated. Nothing else
+changes at the ports, the streams or the other registers, and the pulse-3
+latency (9 cycles at ``LANES`` = 1, 8 at ``LANES`` = 2) and the rate (one
+sample per cycle per lane) are those of release 1.0. The change is made as an ECO on the signed-off release 1.0
+layout.
+
+8.1 Changes from release 1.0
+----------------------------
+
+The table lists every change seen at the ports and registers.
+
+============  ==========================  ==========================================
+Item          Release 1.0                 Release 1.1
+============  ==========================  ==========================================
+ID [15:8]     0x01                        0x02, reset value 0x4C43_020n
+0x014         no register, reads 0        SATCNT, read-write
+gate of the   sections 6.3 and 7 of the   also enabled for one cycle after each
+register      specification               saturated sample
+file clock
+============  ==========================  ==========================================
+
+8.2 SATCNT
+----------
+
+SATCNT holds in [15:0] the number of output samples of imaging sequences
+whose I or Q result was saturated, and bits [31:16] read 0. A result is
+saturated when its rounded sum lies outside [-32768, 32767] and the output
+shows 0x8000 or 0x7FFF in its place (section 5.3 of the specification). The
+test applies to the sum after rounding to nearest with ties to even, so a sum
+of 32767.5 rounds to 32768 and is counted, while -32768.5 rounds to -32768
+and is not. A sum that rounds to exactly 32767 or -32768 is not saturated. A
+sample saturated in both I and Q counts once. Calibration sequences produce
+no output samples and never change the count.
+
+A sample is counted when it leaves the combiner, before the skid buffer, so
+a sample waiting for ``up_ready`` is already counted. The edge that loads the
+sample's beat into ``up_data`` or the skid buffer sets the saturation flag,
+and the next edge adds the flag to SATCNT. Seen at the ports, a sample is
+included in SATCNT from the first ``clk`` edge after its output beat is first
+offered with ``up_valid`` high, or earlier when the beat waits in the skid
+buffer. At ``LANES`` = 2 two samples can be counted in one cycle. The
+count stops at 0xFFFF and stays there until it is cleared.
+
+Any write to SATCNT clears it, whatever the write data. The register file
+performs every access in one ``clk`` cycle, its access cycle, and reads and
+writes reach that cycle by the same path from ``hclk``. A read returns the
+value that SATCNT holds in the access cycle, which does not yet include a
+sample counted at the edge that ends the cycle, and that value is held for
+the bridge until the read ends on ``hclk``. A write sets SATCNT at the edge
+that ends its access cycle to the samples counted at that edge, 0, 1 or 2.
+
+8.3 Requests that meet
+----------------------
+
+The table extends section 6 for SATCNT. As there, the bus cannot place an
+access at a chosen ``clk`` cycle, so the testbench must accept either outcome
+where the order is free.
+
+=====================================================  =============================================================
+Case                                                   Outcome
+=====================================================  =============================================================
+SATCNT write meets a counted sample in one cycle       the sample is kept, so the count is 1 (2 if two samples at
+                                                       ``LANES`` = 2)
+SATCNT read meets a counted sample in one cycle        the read returns the count without that sample
+SATCNT write near a counted sample                     a sample counted before the write's access cycle is
+                                                       cleared, and one counted in it or after it is kept, so the
+                                                       count after the write is the number of samples counted from
+                                                       the access cycle on, and as the bus cannot place the
+                                                       write, a sample near it can fall on either side
+Saturated sample with the count at 0xFFFF              the count stays 0xFFFF
+Saturated sample with the count at 0xFFFE, two         the count becomes 0xFFFF
+samples at ``LANES`` = 2
+SATCNT read while the count changes                    the value of one ``clk`` cycle, never a mix of two
+Sample saturated in I and in Q                         counted once
+``rst_n`` asserted in mid-burst                        the count is 0 and stays 0 until a saturated sample is
+                                                       produced after the release, samples in flight are lost and
+                                                       not counted
+``hresetn`` asserted in mid-burst                      the count goes on without a break, an access in flight is
+                                                       abandoned, and a clearing write in flight takes effect once
+                                                       or not at all, and where it takes effect it acts in its
+                                                       access cycle like any write
+=====================================================  =============================================================
+
+8.4 Resets
+----------
+
+``rst_n`` clears SATCNT to 0, like every register. ``hresetn`` alone leaves
+it unchanged, and the compute domain counts on while the bus domain is in
+reset.
+

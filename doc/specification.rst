@@ -816,3 +816,104 @@ They are counted in ``line_buffer`` and placed in the channels.
 The macro delays and hold times are read from the macros' Liberty tables,
 which are abstract models without a characterization of this design's
 layout, so every figure in this section that rests on them is an estimate.
+
+10 Release 1.1
+==============
+
+10.1 Change
+-----------
+
+Release 1.1 adds the saturated-sample count SATCNT to release 1.0 (commit
+``dd80634``) and sets the RELEASE field of ID to 0x02. The registers and
+their outcomes are given in section 8 of the interface specification. The
+pulse-3 path is unchanged, so the latency stays at 9 cycles at ``LANES`` = 1
+(8 at ``LANES`` = 2) and the rate at one sample per cycle per lane.
+
+The change is made as an ECO. The files under ``rtl/``, ``tb/``, ``model/``
+and ``tests/cases/`` remain those of release 1.0, so the release 1.0
+database is rebuilt unchanged. The changes to the RTL, the reference model
+and the testbench are patches in ``eco/``, which are applied to a copy of
+the sources at ``build/eco/src``.
+
+10.2 Logic
+----------
+
+Each combiner lane gets a flag register, ``out_saturated``, set in the cycle
+after a valid imaging sample whose rounded I or Q sum lies outside the 16-bit
+range. It is loaded from the range test of the round-and-saturate stage (section
+5.3), and the range test of each component is a separate function of the E6
+result registers. The flag therefore only loads those registers and adds no
+logic between them and ``up_data``. The flag is on the lane clock, and the
+lane's gate enable includes it, so the flag falls at the first edge after the
+last saturated sample of a run, even when the lane has no more work.
+
+The register file counts the flags of all lanes into the 16-bit register
+``saturation_count`` (two per cycle at ``LANES`` = 2) and holds it at 0xFFFF.
+A write to SATCNT loads the flags of its own cycle in place of the sum, so a
+sample that meets the write is kept, as a dropped beat is for TAGERR. The
+register file's gate enable includes the flags. The flag rises at the edge
+that loads the sample's beat into ``up_data`` or the skid buffer (the edge
+after the sample reaches the E6 result registers), and the count takes it at
+the next edge.
+
+The table lists the registers and gate enables that release 1.1 changes.
+
+========================================  =========================================================
+Register or gate                          Change
+========================================  =========================================================
+``out_saturated`` (lane)                  new, reset by ``rst_n``
+``saturation_count[15:0]``                new, reset by ``rst_n``
+``xfer_rdata[15:0]``                      read multiplexer gains SATCNT, and bits 9:8 of the ID
+                                          value change
+``u_lane_gate`` enable                    or ``out_saturated``
+``u_register_file.u_gate`` enable         or the lanes' flags
+========================================  =========================================================
+
+10.3 ECO
+--------
+
+The ECO starts from the routed release 1.0 database and sign-off's
+extraction of it. ``flow/eco_patch.py`` compares the synthesized netlists of
+both releases endpoint by endpoint (every register input, gate enable, macro
+input and output port), by simulating the logic cones of both with 65,536
+random patterns, in which register outputs and ports of the same name take the
+same values. The random comparison only selects the endpoints to patch,
+and sign-off's equivalence check then proves the patched netlist against the
+synthesis of release 1.1. For each changed or new endpoint the fan-in cone is
+copied from the synthesis of release 1.1 into the database, cut at registers,
+macros and ports, and each cone input connects to the net of the register
+output of the same name, or to the nearest buffered copy of it. The cells
+that no longer drive anything are removed. New cells start at the mean
+position of the cells on their nets and are legalized with every released
+cell held. The new registers become scan flip-flops, and each enters the
+chain in front of the nearest scan flip-flop of its own unit on the same
+clock. Each goes onto the nearest leaf of its clock tree with fewer than
+eight sinks. Repair sizes and buffers only the new cells, and only the
+nets whose pins changed are routed again.
+
+10.4 ECO estimates
+------------------
+
+The bounds of the ECO's sign-off configuration were derived from the patch
+that ``flow/eco_patch.py`` writes before placement and routing, on the
+synthesis of release 1.1. The synthesis has 40,378 cells against 40,278 for
+release 1.0. Of its 15,115 endpoints, 18 changed (the two gate enables and
+``xfer_rdata[15:0]``) and 17 registers are new. Their cones hold 242 gates,
+so the patch adds 260 cells (the gates, the 17 flip-flops and a tie cell)
+and removes 109 cells of release 1.0 that no longer drive anything. It
+connects 477 nets and disconnects 35 pins.
+
+The table gives each bound and its derivation.
+
+=================  =======  ================================================================
+Figure             Bound    Derivation
+=================  =======  ================================================================
+``cells_added``    325      the patch's 260 cells and a quarter more for fanout and hold
+                            buffers of the repair (antenna diodes and filler cells are not
+                            counted)
+``cells_removed``  109      the cells that the patch removes, since the repair keeps every
+                            released cell
+``cells_moved``    0        every released cell is held during legalization
+``nets_rerouted``  1,200    twice the about 600 nets whose pins the patch and the repair
+                            change, for the neighbours that the router moves
+=================  =======  ================================================================

@@ -7,6 +7,10 @@ source flow/config.tcl
 set views $build/views
 file mkdir $views
 
+# The constraints come from flow/views_sdc.tcl, one session for each mode and
+# corner, and an SDC left from an earlier run must not pass for one of them
+file delete {*}[glob -nocomplain $views/*.sdc]
+
 read_db $build/final.odb
 
 # -----------------------------------------------------------------------------
@@ -28,12 +32,8 @@ write_verilog -remove_cells $filler_cells -include_pwr_gnd $views/lazurite_pg.v
 # Copies
 # -----------------------------------------------------------------------------
 
-# The layout and the parasitics are the signed-off files as they are. The
-# constraints are the project's own and still source /opt/signoff/sdc.tcl
-# for the port budgets' reference registers.
+# The layout and the parasitics are the signed-off files as they are
 exec cp $build/final.gds $views/lazurite.gds
 exec cp $build/final_slow.spef $views/lazurite_slow.spef
 exec cp $build/final.spef      $views/lazurite_typ.spef
 exec cp $build/final_fast.spef $views/lazurite_fast.spef
-exec cp constraints/func.sdc  $views/lazurite_func.sdc
-exec cp constraints/shift.sdc $views/lazurite_shift.sdc

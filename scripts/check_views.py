@@ -11,6 +11,7 @@ import re
 import sys
 
 CORNERS = ["slow", "typ", "fast"]
+MODES = ["func", "shift"]
 TOP = "lazurite"
 
 parser = argparse.ArgumentParser()
@@ -67,8 +68,9 @@ def compare_pins(item, other_view, reference, other):
 # Files
 # -----------------------------------------------------------------------------
 
-expected = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_pg.v", f"{TOP}_func.sdc", f"{TOP}_shift.sdc"]
+expected = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_pg.v"]
 expected += [f"{TOP}_{corner}.spef" for corner in CORNERS]
+expected += [f"{TOP}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
 expected += [f"{TOP}_func_{corner}.lib" for corner in CORNERS]
 for name in expected:
     path = view(name)
@@ -110,10 +112,78 @@ for corner in CORNERS:
     found = f"design {design.group(1) if design else '?'}, C_UNIT {unit.group(1) if unit else '?'} PF"
     report(f"spef_{corner}", ok, found)
 
-for mode in ["func", "shift"]:
-    text = read(f"{TOP}_{mode}.sdc") or ""
-    clocks = set(re.findall(r"^\s*create_clock\s.*-name\s+(\w+)", text, re.M))
-    report(f"sdc_{mode}", clocks == {"clk", "hclk"}, "clocks " + (", ".join(sorted(clocks)) or "none"))
+for mode in MODES:
+    for corner in CORNERS:
+        text = read(f"{TOP}_{mode}_{corner}.sdc") or ""
+        clocks = set(re.findall(r"^\s*create_clock\s.*-name\s+(\w+)", text, re.M))
+        report(f"sdc_{mode}_{corner}", clocks == {"clk", "hclk"}, "clocks " + (", ".join(sorted(clocks)) or "none"))
+
+# Commands an SDC may call without defining them
+SDC_COMMANDS = """
+    all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock current_design
+    get_cells get_clocks get_lib_cells get_lib_pins get_nets get_pins get_ports group_path
+    set_case_analysis set_clock_gating_check set_clock_groups set_clock_latency set_clock_sense
+    set_clock_transition set_clock_uncertainty set_data_check set_disable_timing set_drive set_driving_cell
+    set_false_path set_fanout_load set_hierarchy_separator set_ideal_latency set_ideal_network
+    set_ideal_transition set_input_delay set_input_transition set_load set_logic_dc set_logic_one
+    set_logic_zero set_max_area set_max_capacitance set_max_delay set_max_fanout set_max_time_borrow
+    set_max_transition set_min_capacitance set_min_delay set_min_pulse_width set_multicycle_path
+    set_operating_conditions set_output_delay set_port_fanout_number set_propagated_clock set_resistance
+    set_sense set_timing_derate set_units set_wire_load_min_block_size set_wire_load_mode
+    set_wire_load_model set_wire_load_selection_group
+""".split()
+
+# Tcl commands that reach outside the file, and the sign-off helper's procs
+OUTSIDE = ["source", "exec", "open", "load", "file", "glob", "cd", "socket", "package", "interp"]
+HELPER = re.compile(r"\b(at_mean_arrival|mean_clock_arrival|clock_arrival::\w+)\b")
+ENV = re.compile(r"\$\{?(?:::)?env\b|\b(?:::)?env\(|::env\b")
+
+
+# The SDC runs in a safe Tcl interpreter that knows only the SDC commands,
+# as stubs. Every file it would read, every call of a command it does not
+# define and every error is a finding. A branch that is not taken is not
+# run, so the helper's procs, source and env are also looked for in the text.
+def sdc_findings(text):
+    import tkinter
+
+    tcl = tkinter.Tcl()
+    tcl.eval("interp create -safe sdc")
+    found = []
+    stubs = [f"proc {name} args {{ return [lindex $args end] }}" for name in SDC_COMMANDS]
+    stubs += [f"proc {name} args {{ lappend ::_outside [concat {name} $args]; return {{}} }}" for name in OUTSIDE]
+    stubs.append("proc unknown {name args} { lappend ::_unknown $name; return {} }")
+    stubs.append("set ::_outside {}; set ::_unknown {}")
+    tcl.call("sdc", "eval", "\n".join(stubs))
+    try:
+        tcl.call("sdc", "eval", text)
+    except tkinter.TclError as error:
+        found.append(f"error: {error}")
+    outside = [str(command) for command in tcl.splitlist(tcl.call("sdc", "eval", "lindex $::_outside"))]
+    unknown = [str(name) for name in tcl.splitlist(tcl.call("sdc", "eval", "lindex $::_unknown"))]
+    tcl.eval("interp delete sdc")
+    found += [f"sources {command[7:]}" if command.startswith("source ") else f"calls {command}" for command in outside]
+    found += [f"calls {name}, which it does not define" for name in dict.fromkeys(unknown)]
+
+    lines = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        if re.match(r"\s*#", line):
+            continue
+        names = HELPER.findall(line)
+        if re.search(r"(?:^|[;\[{])\s*source\s", line):
+            names.append("source")
+        if ENV.search(line):
+            names.append("env")
+        for name in names:
+            lines.setdefault(name, []).append(str(number))
+    found += [f"{name} on line{'s' if len(numbers) > 1 else ''} {', '.join(dict.fromkeys(numbers))}"
+              for name, numbers in lines.items()]
+    return found
+
+
+# Every SDC in the views must stand alone
+for name in sorted(name for name in os.listdir(args.views) if name.endswith(".sdc")):
+    found = sdc_findings(read(name) or "")
+    report(f"stand_alone {name}", not found, "; ".join(found))
 
 # -----------------------------------------------------------------------------
 # LEF abstract

@@ -2,9 +2,16 @@
 # layout_boxes.tcl  Instance outlines of a database for the layout picture
 # =============================================================================
 
-# openroad -exit -no_init scripts/layout_boxes.tcl, with DATABASE and BOXES set
+# openroad -exit -no_init scripts/layout_boxes.tcl, with DATABASE and BOXES
+# set, and NEW_CELLS naming a list of the cells an ECO added
 
 read_db $::env(DATABASE)
+set added [dict create]
+if {[info exists ::env(NEW_CELLS)]} {
+  foreach name [split [string trim [read [open $::env(NEW_CELLS)]]] \n] {
+    dict set added $name 1
+  }
+}
 set block [ord::get_db_block]
 set out   [open $::env(BOXES) w]
 
@@ -16,6 +23,8 @@ foreach inst [$block getInsts] {
   set kind cell
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[dict exists $added [$inst getName]]} {
+    set kind eco
   } elseif {[regexp {^(u_motion_estimator|u_line_buffer|g_lane|u_cordic|u_solver|u_egress)[.\\\[]} [$inst getName] -> unit]} {
     set kind $unit
   }

@@ -25,6 +25,7 @@ layers = {
     "u_cordic": layout.layer(8, 0),
     "u_solver": layout.layer(9, 0),
     "u_egress": layout.layer(10, 0),
+    "eco": layout.layer(11, 0),
 }
 
 with open(boxes_path) as boxes:
@@ -38,6 +39,11 @@ pins = db.Region(top.shapes(layers["pin"])).sized(6000)
 top.shapes(layers["pin"]).clear()
 top.shapes(layers["pin"]).insert(pins)
 
+# Cells an ECO added are drawn 8 um larger, so that they show at this scale
+added = db.Region(top.shapes(layers["eco"])).sized(4000)
+top.shapes(layers["eco"]).clear()
+top.shapes(layers["eco"]).insert(added)
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -45,7 +51,7 @@ index = view.show_layout(layout, False)
 
 colours = {"die": 0x000000, "cell": 0xc8d2de, "macro": 0xb07040, "pin": 0xd02020,
            "u_motion_estimator": 0xd02090, "u_line_buffer": 0x208020, "g_lane": 0x2060d0,
-           "u_cordic": 0xe09020, "u_solver": 0x6040a0, "u_egress": 0x20a0a0}
+           "u_cordic": 0xe09020, "u_solver": 0x6040a0, "u_egress": 0x20a0a0, "eco": 0xff0000}
 for name, layer_index in layers.items():
     properties = lay.LayerPropertiesNode()
     properties.source_layer_index = layer_index

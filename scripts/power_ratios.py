@@ -681,7 +681,7 @@ def write_report(path, arguments, checks, table, macros, times, notes):
 
 def measure(arguments, work, checks, table, macros, times, notes):
     root = os.getcwd()
-    design = json.load(open(os.path.join(root, "design.json")))
+    design = json.load(open(os.path.join(root, arguments.design)))
     period = design["clocks"][0]["period_ns"]
     bench_files = [os.path.join(root, name) for name in design["bench"]["files"]]
     bench_top = design["bench"]["top"]
@@ -844,6 +844,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist without supplies (write_verilog)")
     parser.add_argument("--database", required=True, help="database of the same netlist (odb)")
     parser.add_argument("--spef", help="typical-corner SPEF of the database")
+    parser.add_argument("--design", default="design.json", help="design file whose bench gives the activity")
     parser.add_argument("--estimate", action="store_true",
                         help="without a SPEF, use placement parasitics; the verdict stays FAIL")
     parser.add_argument("--fault", action="store_true",
