@@ -166,7 +166,7 @@ CHECKS      := $(LAYOUT)/checks
 SPEF        := $(LAYOUT)/final.spef
 SPEF_SLOW   := $(LAYOUT)/final_slow.spef
 SPEF_FAST   := $(LAYOUT)/final_fast.spef
-DESIGN      := $(if $(filter $(ECO),$(LAYOUT)),eco/design.json,design.json)
+DESIGN       = $(if $(filter $(ECO),$(LAYOUT)),eco/design.json,design.json)
 
 # Each corner reads its own parasitics, see write_corner_spefs in flow/procs.tcl
 clock-tree: $(LAYOUT)/final.odb
@@ -437,6 +437,6 @@ vectors:
 	python3 model/generate_vectors.py
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO)
 
 FORCE:

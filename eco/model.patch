@@ -1,4 +1,3 @@
-Only in b/model: __pycache__
 diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
 --- a/model/generate_vectors.py
 +++ b/model/generate_vectors.py
@@ -33,20 +32,29 @@ diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
      unpack_beat,
  )
  
-@@ -57,6 +63,12 @@
+@@ -57,6 +63,13 @@
  BUS_PIPELINED    = 0x10
  BUS_DROP_SELECT  = 0x20
  BUS_SEQUENTIAL   = 0x40
 +COUNT_BOUNDED    = 0x80
 +COUNT_KEEP       = 0x100
 +COUNT_CLEARED    = 0x200
++COUNT_SWEPT      = 0x400
 +
 +MARK_REPLAY      = 0x1
 +WAIT_ALIGN       = 0x1
  
  UP_HIGH          = 0
  UP_LOW           = 1
-@@ -230,16 +242,59 @@
+@@ -71,6 +84,7 @@
+ CHECK_LATENCY    = 0x2
+ 
+ SWEEP_WRITE      = 0x4
++SWEEP_IN_BURST   = 0x8
+ 
+ MINIMUM_RESET_NS = 100
+ SOLVE_SETTLE     = 1500
+@@ -230,16 +244,59 @@
          self.model = Lazurite()
          self.operations = []
          self.expected = []
@@ -109,7 +117,7 @@ diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
      # Stream
      def beat(self, pulse, line, word, gap=0):
          errors = self.model.tag_errors
-@@ -247,9 +302,9 @@
+@@ -247,9 +304,9 @@
          self.model.beat_in(pulse, line, word)
          dropped = int(self.model.tag_errors != errors)
          produced = len(self.model.outputs) - count
@@ -120,7 +128,7 @@ diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
  
      def line(self, pulse, line, words, gaps=None, first=0, last=BEATS, hooks=None):
          for beat in range(first, last):
-@@ -292,6 +347,15 @@
+@@ -292,6 +349,19 @@
              expected &= ~0xFF
          self.emit(OP_READ, flags | size, address << 32 | expected)
  
@@ -133,10 +141,14 @@ diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
 +        """Read after a clear in a burst: total less the kept count read, or one more."""
 +        self.emit(OP_READ, COUNT_CLEARED | 2, ADDR_SATCNT << 32 | total)
 +
++    def swept_read(self, total):
++        """Read after a bus reset met a clear in a burst: total, or as cleared_read."""
++        self.emit(OP_READ, COUNT_SWEPT | 2, ADDR_SATCNT << 32 | total)
++
      def read_registers(self):
          for address in (ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_TAGERR, ADDR_CODE):
              self.read(address)
-@@ -312,8 +376,8 @@
+@@ -312,8 +382,8 @@
      def drain(self, settle=0):
          self.emit(OP_DRAIN, 0, settle)
  
@@ -147,7 +159,7 @@ diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
  
      def up_ready(self, mode, cycles=0):
          self.emit(OP_UP_READY, mode, cycles)
-@@ -326,6 +390,7 @@
+@@ -326,6 +396,7 @@
          self.emit(OP_BUS_LOAD, int(enable))
  
      def reset(self, which, length=MINIMUM_RESET_NS, delay=(0, 0)):
@@ -155,7 +167,7 @@ diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
          self.pending_reset = (len(self.operations), which, length, delay)
          self.emit(OP_RESET, which)
  
-@@ -334,7 +399,7 @@
+@@ -334,7 +405,7 @@
          index, which, length, delay = self.pending_reset
          if which & RESET_COMPUTE:
              self.model = Lazurite()
@@ -164,7 +176,23 @@ diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
          self.operations[index] = OP_RESET << 76 | which << 64 | data
          self.emit(OP_EPOCH)
  
-@@ -349,10 +414,10 @@
+@@ -342,6 +413,15 @@
+         argument = which | (SWEEP_WRITE if write else 0)
+         self.emit(OP_SWEEP, argument, steps << 48 | start_ps << 24 | step_ps)
+ 
++    def burst_sweep(self, which, write, step, length, start_ps, step_ps):
++        """One step of a reset sweep across a SATCNT access, while the script goes on."""
++        argument = SWEEP_IN_BURST | which | (SWEEP_WRITE if write else 0)
++        self.emit(OP_SWEEP, argument, step << 48 | length << 32 | start_ps << 16 | step_ps)
++
++    def settle(self):
++        """Wait for the end of a reset that has no compute part."""
++        self.emit(OP_EPOCH)
++
+     def mark(self):
+         self.emit(OP_MARK)
+ 
+@@ -349,10 +429,10 @@
          self.emit(OP_SEQUENCE_END)
  
      # Files
@@ -178,7 +206,7 @@ diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
          stimulus.write_text("\n".join([HEADER] + [f"{word:020x}" for word in self.operations]) + "\n")
          expected.write_text("\n".join([HEADER] + [f"{word:017x}" for word in self.expected]) + "\n")
          return len(self.operations), len(self.expected)
-@@ -837,18 +902,352 @@
+@@ -837,18 +917,378 @@
  
  
  # -----------------------------------------------------------------------------
@@ -397,6 +425,13 @@ diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
 +        data[3][line] = third
 +
 +
++# A 200 ns bus reset from 5 ns to 149 ns after the clear is queued, across its whole handshake.
++# The step is shorter than a clk period, so some step drops the request after exactly one clk
++# edge has seen it.
++CLEAR_SWEEP = (200, 5000, 8000)
++CLEAR_SWEEP_STEPS = 19
++
++
 +def satcnt():
 +    """Saturation count: boundaries, reads and clears in bursts, resets, hold and calibration."""
 +    vectors = Vectors("satcnt", 21)
@@ -466,6 +501,25 @@ diff -ru a/model/generate_vectors.py b/model/generate_vectors.py
 +        vectors.drain()
 +        vectors.cleared_read(vectors.model.saturated_samples)
 +        quiet_clear(0x80000000)
++
++    # Bus reset at growing offsets from a clear in a burst, against a kept read at that point
++    def burst_with(access):
++        vectors.replay(steps, starts, 0, 1)
++        vectors.drain()
++        vectors.wait(20, align=True)
++        vectors.replay(steps, starts, 1, keep_step)
++        access()
++        vectors.replay(steps, starts, keep_step + 1)
++        vectors.settle()
++        vectors.drain()
++
++    burst_with(lambda: vectors.burst_sweep(0, False, 0, *CLEAR_SWEEP))
++    settled_read(vectors)
++    quiet_clear(0)
++    for step in range(CLEAR_SWEEP_STEPS):
++        burst_with(lambda step=step: vectors.burst_sweep(RESET_BUS, True, step, *CLEAR_SWEEP))
++        vectors.swept_read(vectors.model.saturated_samples)
++        quiet_clear(0)
 +
 +    # Bus reset in mid-burst, the count goes on
 +    vectors.replay(steps, starts, 0, bus_reset_step)

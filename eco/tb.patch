@@ -29,17 +29,18 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
    localparam logic [31:0] IDLE_DATA_MASK = 32'h5A5A_5A5A;
  
    typedef struct packed {
-@@ -63,6 +69,9 @@
+@@ -63,6 +69,10 @@
      logic        drop_select;
      logic        sequential;
      logic        learn;
 +    logic        bounded;
 +    logic        keep;
 +    logic        after_clear;
++    logic        swept;
      logic [15:0] serial;
    } bus_access_t;
  
-@@ -141,8 +150,11 @@
+@@ -141,8 +151,11 @@
    int          lanes          = 0;
  
    logic [79:0] stimulus [STIMULUS_DEPTH];
@@ -52,7 +53,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
  
    task automatic fail(input string message);
      $display("ERROR at %0.3f ns: %s", $realtime, message);
-@@ -203,6 +215,25 @@
+@@ -203,6 +216,25 @@
      while (near_edge($realtime)) #0.35;
    endtask
  
@@ -78,7 +79,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
    // ---------------------------------------------------------------------------
    // Reset synchronizer models
    // ---------------------------------------------------------------------------
-@@ -281,9 +312,32 @@
+@@ -281,9 +313,40 @@
    int          epoch_serial       = 0;
    int          epoch_applied      = 0;
  
@@ -93,6 +94,14 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
 +  int          count_last           = 0;
 +  int          count_kept           = 0;
 +  int          count_reads          = 0;
++
++  // Bus resets swept across a SATCNT clear in a burst
++  int          swept_serial         = 0;
++  int          swept_offset_ps      = 0;
++  int          swept_steps          = 0;
++  int          swept_reads          = 0;
++  int          swept_cleared        = 0;
++  int          swept_uncleared      = 0;
 +
 +  function automatic int saturated_samples(input logic [69:0] entry);
 +    return int'(entry[69]) + int'(entry[68]);
@@ -111,7 +120,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
      up_ready_edge      = up_ready;
      compute_ready_edge = compute_ready_clk;
      rst_falls_edge     = rst_falls;
-@@ -294,15 +348,18 @@
+@@ -294,15 +357,18 @@
  
    task automatic check_output();
      logic [67:0] seen;
@@ -133,7 +142,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
        expect_index++;
      end
  
-@@ -348,8 +405,10 @@
+@@ -348,8 +414,10 @@
      if (beat_taken) begin
        beats_taken++;
        beat_wait = 0;
@@ -145,7 +154,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
      end else if (bf_valid_edge && !reset_hit) begin
        beat_wait++;
        if (checking && rate_check && beat_wait > (lanes == 1 ? 1 : 0))
-@@ -393,7 +452,12 @@
+@@ -393,7 +461,12 @@
        line_beats    = 0;
        beat_wait     = 0;
        in_flight.delete();
@@ -158,7 +167,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
  
      // Uplink ready pattern
      if (up_request_serial != up_applied_serial) begin
-@@ -457,6 +521,7 @@
+@@ -457,6 +530,7 @@
    int          data_start         = 0;
    int          data_wait          = 0;
    logic        data_error_first   = 1'b0;
@@ -166,7 +175,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
    logic        busy_shown         = 1'b0;
  
    logic        hreadyout_seen     = 1'b1;
-@@ -539,7 +604,7 @@
+@@ -539,7 +613,7 @@
        bus_present(bus_queue[bus_head % BUS_RING]);
        bus_head++;
      end else if (bus_background && !data_busy) begin
@@ -175,7 +184,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
      end
    endtask
  
-@@ -553,6 +618,57 @@
+@@ -553,6 +627,90 @@
        bus_error_count++;
    endtask
  
@@ -221,6 +230,39 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
 +                     hrdata_seen, wanted, wanted + 32'd1));
 +  endtask
 +
++  // The count after the burst is the whole burst, or the part from the clear's access cycle on,
++  // which the kept read at the same point of the same burst gives
++  task automatic check_swept_read(input bus_access_t access);
++    int    total;
++    int    cleared;
++    logic  lost;
++    string ending;
++    string outcome;
++
++    total   = int'(access.value);
++    cleared = total - count_kept;
++    lost    = result_lost[swept_serial[7:0]];
++    ending  = "ended OKAY";
++    if (lost)
++      ending = "lost";
++    swept_reads++;
++    if (hrdata_seen === 32'(total)) begin
++      outcome = "not cleared";
++      swept_uncleared++;
++      if (!lost)
++        fail("SATCNT write ended OKAY before the bus reset but did not clear");
++    end else if (hrdata_seen === 32'(cleared) || hrdata_seen === 32'(cleared + 1)) begin
++      outcome = "cleared";
++      swept_cleared++;
++    end else begin
++      outcome = "wrong";
++      fail($sformatf("SATCNT reads %0d after a bus reset met its clear, expected %0d, or %0d or %0d",
++                     hrdata_seen, total, cleared, cleared + 1));
++    end
++    $display("INFO hresetn %0.3f ns after a SATCNT write was queued: write %s, SATCNT %0d of %0d, %s",
++             real'(swept_offset_ps) / 1000.0, ending, hrdata_seen, total, outcome);
++  endtask
++
 +  task automatic count_write_done(input bus_access_t access, input logic lost);
 +    if (access.kind != ACCESS_WRITE || access.address != ADDR_SATCNT)
 +      return;
@@ -233,7 +275,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
    task automatic bus_complete();
      logic        error;
      logic        must_error;
-@@ -594,8 +710,12 @@
+@@ -594,8 +752,14 @@
          wanted[7:0] = 8'(lanes);
        if (data_access.learn) begin
          lanes = int'(hrdata_seen[7:0]);
@@ -244,10 +286,12 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
 +        check_count_read(data_access);
 +      end else if (data_access.after_clear) begin
 +        check_cleared_read(data_access);
++      end else if (data_access.swept) begin
++        check_swept_read(data_access);
        end else if (hrdata_seen !== wanted && !(data_access.either && hrdata_seen === data_access.alternative)) begin
          if (data_access.either)
            fail($sformatf("read 0x%03h gave %08h, expected %08h or %08h", data_access.address,
-@@ -604,6 +724,8 @@
+@@ -604,6 +768,8 @@
            fail($sformatf("read 0x%03h gave %08h, expected %08h", data_access.address, hrdata_seen, wanted));
        end
      end
@@ -256,7 +300,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
      bus_finish(data_access, error, 1'b0);
    endtask
  
-@@ -626,10 +748,14 @@
+@@ -626,10 +792,14 @@
  
      if (bus_reset_hit) begin
        // The master is reset with the slave, so accesses in flight are lost
@@ -273,7 +317,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
        if (busy_shown)
          bus_finish(address_access, 1'b0, 1'b1);
        if (retry_valid)
-@@ -672,6 +798,7 @@
+@@ -672,6 +842,7 @@
          data_start       = hclk_edges;
          data_wait        = 0;
          data_error_first = 1'b0;
@@ -281,7 +325,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
          address_busy     = 1'b0;
        end
        if (checking && !data_busy && !ahb_hreadyout)
-@@ -737,6 +864,9 @@
+@@ -737,6 +908,9 @@
    logic        reset_busy     = 1'b0;
    int          burst_start    = 0;
    int          windows        = 0;
@@ -291,7 +335,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
  
    task automatic wait_clk();
      @(clock_event);
-@@ -805,6 +935,12 @@
+@@ -805,6 +979,12 @@
        end
      end
  
@@ -304,7 +348,52 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
      bf_valid   = 1'b1;
      bf_data    = data;
      bf_pulse   = argument[3:2];
-@@ -914,12 +1050,73 @@
+@@ -866,6 +1046,21 @@
+   // Reset sweep across one register access
+   // ---------------------------------------------------------------------------
+ 
++  // The access is presented just after an hclk edge, and the reset follows at the offset
++  task automatic access_under_reset(input logic [1:0] which, input bus_access_t access, input int offset_ps,
++                                    input int length, output int serial);
++    @(bus_tick_done);
++    serial = bus_serial;
++    bus_push(access);
++    #(real'(offset_ps) / 1000.0);
++    reset_busy = 1'b1;
++    if (which[1]) begin
++      hreset_block_from = bus_tail;
++      hreset_requests++;
++    end
++    apply_reset(which, length, 1'b0, 1'b0, 0, 0, expect_index);
++  endtask
++
+   task automatic reset_sweep(input logic [1:0] which, input logic write_access, input int steps,
+                              input int start_ps, input int step_ps);
+     bus_access_t access;
+@@ -885,19 +1080,11 @@
+       repeat (20) wait_clk();
+ 
+       // Access under test, reset at a growing offset
+-      @(bus_tick_done);
+-      serial = bus_serial;
+       if (write_access)
+-        bus_push(bus_access(ACCESS_WRITE, ADDR_CODE, 32'(new_code)));
++        access = bus_access(ACCESS_WRITE, ADDR_CODE, 32'(new_code));
+       else
+-        bus_push(bus_access(ACCESS_READ, ADDR_CODE, 32'(old_code)));
+-      #(real'(start_ps + step * step_ps) / 1000.0);
+-      reset_busy = 1'b1;
+-      if (which[1]) begin
+-        hreset_block_from = bus_tail;
+-        hreset_requests++;
+-      end
+-      apply_reset(which, 100, 1'b0, 1'b0, 0, 0, expect_index);
++        access = bus_access(ACCESS_READ, ADDR_CODE, 32'(old_code));
++      access_under_reset(which, access, start_ps + step * step_ps, 100, serial);
+       bus_sync();
+       repeat (30) wait_clk();
+ 
+@@ -914,11 +1101,93 @@
          end
        end
        bus_push(access);
@@ -314,7 +403,28 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
      end
    endtask
  
-   // ---------------------------------------------------------------------------
++  // One step of a bus reset swept across a SATCNT clear, beside the beats of a burst. Without a
++  // reset, a kept read at the same point gives the count in the clear's access cycle.
++  task automatic burst_sweep_step(input logic bus_reset, input logic write_access, input int step,
++                                  input int length, input int start_ps, input int step_ps);
++    bus_access_t access;
++    int          serial;
++
++    if (write_access) begin
++      access          = bus_access(ACCESS_WRITE, ADDR_SATCNT, 32'd0);
++      swept_offset_ps = start_ps + step * step_ps;
++      swept_steps++;
++    end else begin
++      access         = bus_access(ACCESS_READ, ADDR_SATCNT, 32'd0);
++      access.bounded = 1'b1;
++      access.keep    = 1'b1;
++    end
++    access_under_reset({bus_reset, 1'b0}, access, start_ps + step * step_ps, length, serial);
++    if (write_access)
++      swept_serial = serial;
++  endtask
++
++  // ---------------------------------------------------------------------------
 +  // Replays and output order
 +  // ---------------------------------------------------------------------------
 +
@@ -375,11 +485,10 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
 +      fail($sformatf("%0d output beats, the bench holds %0d", expect_total, ORDER_DEPTH));
 +  endtask
 +
-+  // ---------------------------------------------------------------------------
+   // ---------------------------------------------------------------------------
    // Script
    // ---------------------------------------------------------------------------
- 
-@@ -942,12 +1139,23 @@
+@@ -942,12 +1211,23 @@
      logic [63:0] data;
      bus_access_t access;
      int          idle_cycles;
@@ -405,17 +514,18 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
        if (abandon && op != OP_EPOCH)
          continue;
  
-@@ -969,6 +1177,9 @@
+@@ -969,6 +1249,10 @@
            access.pipelined    = argument[4];
            access.drop_select  = argument[5];
            access.sequential   = argument[6];
 +          access.bounded      = argument[7];
 +          access.keep         = argument[8];
 +          access.after_clear  = argument[9];
++          access.swept        = argument[10];
            bus_push(access);
          end
  
-@@ -981,6 +1192,8 @@
+@@ -981,6 +1265,8 @@
          end
  
          OP_WAIT: begin
@@ -424,7 +534,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
            repeat (int'(data[31:0])) wait_clk();
          end
  
-@@ -1006,6 +1219,10 @@
+@@ -1006,16 +1292,38 @@
            wait (!reset_busy);
            abandon  = 1'b0;
            bf_valid = 1'b0;
@@ -435,7 +545,18 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
          end
  
          OP_SWEEP: begin
-@@ -1013,9 +1230,17 @@
+-          reset_sweep(argument[1:0], argument[2], int'(data[63:48]), int'(data[47:24]), int'(data[23:0]));
++          if (argument[3]) begin
++            if (argument[0])
++              fail("a sweep step in a burst takes hresetn alone");
++            reset_busy = 1'b1;
++            fork
++              burst_sweep_step(argument[1], argument[2], int'(data[63:48]), int'(data[47:32]),
++                               int'(data[31:16]), int'(data[15:0]));
++            join_none
++          end else begin
++            reset_sweep(argument[1:0], argument[2], int'(data[63:48]), int'(data[47:24]), int'(data[23:0]));
++          end
          end
  
          OP_MARK: begin
@@ -456,18 +577,18 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
          end
  
          OP_SEQUENCE_END: begin
-@@ -1058,6 +1283,10 @@
+@@ -1058,6 +1366,10 @@
  
    initial begin
      static real watchdog_ns = 1.0e6;
 +    string name;
-+    // The satcnt run passes 0xFFFF and lasts about 2.4 ms
++    // The satcnt run passes 0xFFFF and lasts about 3.8 ms
 +    if ($value$plusargs("test=%s", name) && name == "satcnt")
-+      watchdog_ns = 5.0e6;
++      watchdog_ns = 8.0e6;
      void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
      #(watchdog_ns);
      fail("watchdog expired");
-@@ -1075,17 +1304,18 @@
+@@ -1075,17 +1387,18 @@
      for (int index = 0; index < STIMULUS_DEPTH; index++)
        stimulus[index] = '0;
      for (int index = 0; index < EXPECT_DEPTH; index++)
@@ -489,7 +610,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
  
      // Both resets, asserted once the reset synchronizers have been clocked so that every
      // asynchronous reset sees a falling edge even from a start of zeros
-@@ -1098,7 +1328,8 @@
+@@ -1098,7 +1411,8 @@
      rst_n = 1'b1;
      wait (hresetn);
      repeat (12) wait_clk();
@@ -499,7 +620,7 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
  
      // Lane count from the ID register
      access       = bus_access(ACCESS_READ, ADDR_ID, 32'h0);
-@@ -1117,13 +1348,15 @@
+@@ -1117,13 +1431,23 @@
      // End of run
      bus_sync();
      drain(50);
@@ -514,6 +635,14 @@ diff -ru a/tb/lazurite_tb.sv b/tb/lazurite_tb.sv
               bus_done, bus_error_count, bus_lost_count, rst_falls - 1);
 +    if (count_reads > 0)
 +      $display("INFO %0d SATCNT reads while counting, the last %0d", count_reads, count_last);
++    if (swept_steps > 0) begin
++      $display("INFO bus reset across a SATCNT clear in %0d steps, cleared in %0d, not cleared in %0d",
++               swept_steps, swept_cleared, swept_uncleared);
++      if (swept_reads != swept_steps)
++        fail($sformatf("%0d of %0d SATCNT clears under a bus reset read back", swept_reads, swept_steps));
++      else if (swept_cleared == 0 || swept_uncleared == 0)
++        fail("a bus reset across a SATCNT clear showed only one outcome");
++    end
  
      if (test_name == "workload") begin
        if (lines_timed == 0)
