@@ -157,33 +157,40 @@ specification, section 10, and the RTL patch, and from writing the release
 2 Results from the routed layout
 ================================
 
-The rows whose cover needs the layout were read from sign-off run F1 and the
-own checks on the same build (runs/signoff.rst), made by the flow of commit
-``9ce08f7``.
+The rows whose cover needs the layout were read from the run of record of
+each release and its own checks: run F6 (commit ``dd80634``) for release
+1.0, reproduced with the same figures by run F7, and run F7 (commit
+``44e195f``) for release 1.1 (runs/signoff.rst, runs/eco.rst).
 
-+------+-----------------------------------------------------------------------+--------+
-| ID   | Measured                                                              | Result |
-+======+=======================================================================+========+
-| R3   | Removal from ``hresetn`` to the bridge's acknowledge synchronizer:    | met    |
-|      | +0.449, +0.240 and +0.120 ns at slow, typical and fast, in both       |        |
-|      | modes; recovery at every corner at least +3.87 ns.                    |        |
-+------+-----------------------------------------------------------------------+--------+
-| R4   | ``make power-ratios`` on the routed netlist with the typical corner's | met    |
-|      | extracted parasitics: idle 7.49% and half load 53.79% of full load    |        |
-|      | (18.90 mW of standard cells), against 15% and 60%.                    |        |
-+------+-----------------------------------------------------------------------+--------+
-| R11  | Clock-pin slew at typical at most 142.1 ps against 150 ps, over all   | met    |
-|      | 4,214 register clock pins. The tree itself misses 2.7 ns insertion    |        |
-|      | and 0.6 ns skew at slow (2.798 and 0.624 ns), see runs/clock_tree.rst.|        |
-+------+-----------------------------------------------------------------------+--------+
-| R12  | The worst hold path at every corner ends on a macro input, ``u_coef`` | met    |
-|      | ``A_DIN[56]``: +0.148 ns at slow and +0.039 ns at fast, in both       |        |
-|      | modes.                                                                |        |
-+------+-----------------------------------------------------------------------+--------+
-| S1   | Output budgets hold at every corner: worst output setup +3.154 ns     | met    |
-|      | and output hold +0.152 ns, both on ``up_data``. The setup misses at   |        |
-|      | slow are internal to the motion estimator.                            |        |
-+------+-----------------------------------------------------------------------+--------+
-| S3   | Sign-off's ``crossings`` finds the listed schemes on the final        | met    |
-|      | netlist: every item passes.                                           |        |
-+------+-----------------------------------------------------------------------+--------+
++------+----------------------------------------------+----------------------------------------------+--------+
+| ID   | Release 1.0, F6                              | Release 1.1, F7                              | Result |
++======+==============================================+==============================================+========+
+| R3   | Removal from ``hresetn`` to                  | +0.511, +0.272 and +0.137 ns, the same path; | met    |
+|      | ``u_ahb_bridge.ack_sync_reg``: +0.519, +0.277| recovery at least +3.83 ns.                  |        |
+|      | and +0.140 ns at slow, typical and fast;     |                                              |        |
+|      | recovery at least +4.24 ns.                  |                                              |        |
++------+----------------------------------------------+----------------------------------------------+--------+
+| R4   | ``make power-ratios`` on the routed netlist  | 7.35% and 53.75% of 18.57 mW, on the release | met    |
+|      | at typical: idle 7.34% and half load 53.74%  | 1.1 bench.                                   |        |
+|      | of 18.55 mW, against 15% and 60%.            |                                              |        |
++------+----------------------------------------------+----------------------------------------------+--------+
+| R11  | Clock-pin slew at typical at most 66.6 ps    | 66.7 ps over 4,480 pins; insertion 2.511 ns  | met    |
+|      | over 4,463 pins against 150 ps; the tree at  | and skew 0.504 ns at slow.                   |        |
+|      | slow 2.511 ns insertion and 0.505 ns skew.   |                                              |        |
++------+----------------------------------------------+----------------------------------------------+--------+
+| R12  | Worst hold at slow and typical on ``u_coef`` | The same paths: +0.127, +0.093 and +0.044 ns.| met    |
+|      | ``A_DIN[60]``, +0.127 and +0.093 ns; at fast |                                              |        |
+|      | +0.043 ns from ``bf_data[53]``, with the     |                                              |        |
+|      | macro inputs above it.                       |                                              |        |
++------+----------------------------------------------+----------------------------------------------+--------+
+| S1   | Output budgets: worst output setup +3.176 ns | +3.177 and +0.135 ns, the same ports.        | met    |
+|      | (``up_valid``, slow) and output hold         |                                              |        |
+|      | +0.136 ns (``up_data[36]``, fast).           |                                              |        |
++------+----------------------------------------------+----------------------------------------------+--------+
+| S3   | Sign-off's ``crossings`` finds the listed    | Every item passes, and the read data still   | met    |
+|      | schemes on the final netlist: every item     | crosses in the 29 ``xfer_rdata`` registers.  |        |
+|      | passes.                                      |                                              |        |
++------+----------------------------------------------+----------------------------------------------+--------+
+| T1   | Setup at slow +0.261 ns, worst path in the   | +0.261 ns on the same path.                  | met    |
+|      | solver, not in the motion estimator.         |                                              |        |
++------+----------------------------------------------+----------------------------------------------+--------+

@@ -15,13 +15,16 @@ asynchronous to each other. Function, ports and registers are given in the
 specification and the interface specification (``doc/specification.rst``,
 ``doc/interface.rst``).
 
-The block is signed off. Run F6 ended with ``SIGNOFF PASS`` (29 checks
-passed, and ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record``
-had nothing to judge). Every own check of ``make signoff`` passed and failed
-on its fault case, and make ended without an error. Every figure in this
-document comes from run F6, one ``make -k signoff RECORD=--record`` at
-commit ``dd80634`` in a fresh clone with an empty build folder, and each
-table names its run.
+Two releases are handed off. Sections 1 to 11 give release 1.0, and section
+12 gives what release 1.1 changes, the saturated-sample count SATCNT added by
+an ECO on the routed release 1.0 layout. Release 1.0 is signed off. Run F6
+ended with ``SIGNOFF PASS`` (29 checks passed, and ``frozen``, ``rebuilt``,
+``levels``, ``faults`` and ``record`` had nothing to judge). Every own check
+of ``make signoff`` passed and failed on its fault case, and make ended
+without an error. Every figure of sections 1 to 11 comes from run F6, one
+``make -k signoff RECORD=--record`` at commit ``dd80634`` in a fresh clone
+with an empty build folder, which run F7 rebuilt with the same figures, and
+each table names its run. The figures of section 12 come from run F7.
 
 The throughput and latency targets were measured by the testbench on the RTL
 and on the final netlist, as the table shows. On the netlist they come from
@@ -61,8 +64,12 @@ File                         Contents
 ``lazurite_slow.spef``       extraction at the slow corner
 ``lazurite_typ.spef``        extraction at the typical corner
 ``lazurite_fast.spef``       extraction at the fast corner
-``lazurite_func.sdc``        copy of ``constraints/func.sdc``
-``lazurite_shift.sdc``       copy of ``constraints/shift.sdc``
+``lazurite_func_slow.sdc``   constraints of mode ``func`` at the slow corner, stand-alone
+``lazurite_func_typ.sdc``    constraints of mode ``func`` at the typical corner
+``lazurite_func_fast.sdc``   constraints of mode ``func`` at the fast corner
+``lazurite_shift_slow.sdc``  constraints of mode ``shift`` at the slow corner
+``lazurite_shift_typ.sdc``   constraints of mode ``shift`` at the typical corner
+``lazurite_shift_fast.sdc``  constraints of mode ``shift`` at the fast corner
 ===========================  ==============================================================
 
 Each timing model is written from the routed block with its own corner's
@@ -70,11 +77,17 @@ SPEF and propagated clocks, so every arc to or from ``clk`` and ``hclk``
 includes the clock insertion delay. The port delays, loads and derates of the
 SDC are not applied in the models.
 
-The SDC copies source ``/opt/signoff/sdc.tcl``, a helper script of the
-sign-off tool, and take the reference of the port budgets (section 5) from its
-``at_mean_arrival``. A chip-level flow without that script must set
-``clk_arrival`` and ``hclk_arrival`` to the mean arrivals of section 4 for its
-corner.
+The project's constraints take the reference of the port budgets (section
+5) from the routed clock arrival at one port register, through a helper
+script of the sign-off tool. The view SDC files stand alone. Each is written
+from the routed block with only its own corner's Liberty and SPEF loaded, and
+gives every port delay with ``-clock`` and the reference register's arrival
+written into the value, late for ``-max`` and early for ``-min``. A comment at
+the top of each file names the reference register and its two arrivals. On
+the release 1.0 layout the stand-alone files and the project's SDC gave the
+same worst setup and hold slack and the same 427 port slacks within 4 fs,
+in both modes at every corner (a scratch comparison in one OpenROAD session per mode and
+corner).
 
 ``make views-check`` holds the views together. It fails unless the following
 hold:
@@ -86,14 +99,20 @@ hold:
   origin, with its pins on the edges and layers of section 3 and its supply
   pins on the TopMetal1 stripes of section 8.1
 * the obstructions cover Metal1 to TopMetal1 and TopMetal2 is not used
-* the SPEF files carry the corner scalings below, and both SDC files create
-  ``clk`` and ``hclk``
+* the SPEF files carry the corner scalings below, and each of the six SDC
+  files creates ``clk`` and ``hclk``
+* every SDC file stands alone: run in a Tcl interpreter that holds only the
+  SDC commands, it sources no file, reads no environment variable and calls
+  no command that it does not define
 * the slow model is slower than the typical and the typical slower than the
   fast
 
 Its fault case ``make views-fault`` runs the check on a LEF with a renamed
-pin and on a fast model that carries the slow arcs, and fails unless the
-check rejects both. Both passed in F6, the check with 46 items.
+pin, on a fast model that carries the slow arcs and on a slow ``func`` SDC
+that sources the sign-off helper, and fails unless the check rejects all
+three. F6 wrote the SDC files as copies of the project's constraints. The
+stand-alone files and their check came after F6, and run F7 passed the
+check with 60 items on both releases.
 
 The corners combine the kit's Liberty files and RC scalings as below. The
 kit's extraction rules are nominal only, so the slow and fast SPEF scale the
@@ -385,3 +404,97 @@ The ``report.json`` of F6 lists no check as not run. The checks ``frozen``,
 ``rebuilt``, ``levels`` and ``faults`` had nothing to judge, and ``record``
 wrote ``runs/signoff.csv`` without comparing it.
 
+
+12 Release 1.1
+==============
+
+Release 1.1 is the block of section 1 with the register SATCNT added by a
+functional ECO on the routed release 1.0 layout (interface specification,
+section 8; specification, section 10). Its views are written by ``make views
+LAYOUT=build/eco`` into ``build/eco/views``, with the same files and checks as
+section 2. Every figure of this section comes from run F7, one ``make -k
+signoff RECORD=--record`` at commit ``44e195f`` in a fresh clone with an
+empty build folder, whose sign-off of release 1.1 ended ``SIGNOFF PASS
+lazurite_eco: 30 passed`` and whose own checks all passed on both layouts.
+
+12.1 Ports and registers
+------------------------
+
+The ports, pins, pin order and outline are those of release 1.0, as the
+``frozen`` check of F7 found with no change, so the LEF abstract of release
+1.0 serves for release 1.1. The table lists what changes at the registers.
+
+============  ========================  ==============================================
+Register      Release 1.0               Release 1.1
+============  ========================  ==============================================
+ID            0x4C43_0101               0x4C43_0201, [15:8] RELEASE = 0x02
+SATCNT        none, offset 0x014 reads  [15:0] saturated output samples, saturating
+              0                         at 0xFFFF, any write clears, reset by ``rst_n``
+============  ========================  ==============================================
+
+12.2 Cells and area
+-------------------
+
+The table compares the two layouts.
+
+=================================  ===========  ===========
+Figure                             Release 1.0  Release 1.1
+=================================  ===========  ===========
+Synthesized cells                  40,278       40,378
+Placed cells, fill aside           51,011       51,195
+Standard-cell area (um²)           789,476      791,987
+Utilization after routing          58.3%        58.4%
+Scan flip-flops in 8 chains        4,463        4,480
+Cells added / removed by the ECO   --           282 / 109
+=================================  ===========  ===========
+
+12.3 Timing and clocks
+----------------------
+
+The table gives sign-off's worst slacks of release 1.1 in both modes.
+
+========  ====================  ====================
+Corner    ``func`` setup/hold   ``shift`` setup/hold
+========  ====================  ====================
+slow      +0.261 / +0.127 ns    +1.171 / +0.127 ns
+typical   +1.903 / +0.093 ns    +3.992 / +0.093 ns
+fast      +2.710 / +0.044 ns    +5.554 / +0.044 ns
+========  ====================  ====================
+
+In ``shift`` the worst setup path now runs through the new read multiplexer
+to ``xfer_rdata[8]``. The 17 new flip-flops sit on leaves of the existing
+trees, and the table gives the ``clk`` tree measured by ``make clock-tree``
+and the mean arrival at the port registers from sign-off's ``clocks``
+check. The ``hclk`` tree is that of release 1.0.
+
+=======  ==============  ==============  =========  =====================
+Corner   Earliest (ns)   Insertion (ns)  Skew (ns)  Port registers (ns)
+=======  ==============  ==============  =========  =====================
+slow     1.763           2.511           0.504      2.106
+typical  1.123           1.616           0.331      1.345
+fast     0.761           1.110           0.234      0.916
+=======  ==============  ==============  =========  =====================
+
+The clock-pin slew at typical is at most 66.7 ps over 4,480 register clock
+pins. Because the mean arrivals at the port registers moved by at most 1 ps,
+the port budgets of section 5 hold unchanged.
+
+12.4 Power
+----------
+
+The table gives the power of release 1.1 on the release 1.1 bench's
+activity at the typical corner, from ``make power-ratios`` and sign-off's
+``power`` check. The SRAM figure is the access-count estimate of section
+8.2.
+
+===============================  ==========  ==========  ==========
+Figure                           Full load   Half load   Idle
+===============================  ==========  ==========  ==========
+Standard cells (mW)              18.57       9.98        1.36
+Share of full load               1.0000      0.5375      0.0735
+SRAMs, estimate (mW)             8.39        4.20        0.00
+Sign-off ``power`` (mW)          20.46       --          --
+===============================  ==========  ==========  ==========
+
+The static IR drop is 0.049% on ``VDD`` and 0.034% on ``VSS``, as in
+release 1.0.

@@ -899,8 +899,8 @@ that ``flow/eco_patch.py`` writes before placement and routing, on the
 synthesis of release 1.1. The synthesis has 40,378 cells against 40,278 for
 release 1.0. Of its 15,115 endpoints, 18 changed (the two gate enables and
 ``xfer_rdata[15:0]``) and 17 registers are new. Their cones hold 242 gates,
-so the patch adds 260 cells (the gates, the 17 flip-flops and a tie cell)
-and removes 109 cells of release 1.0 that no longer drive anything. It
+so the patch adds 259 cells (the gates and the 17 flip-flops) and removes
+109 cells of release 1.0 that no longer drive anything. It
 connects 477 nets and disconnects 35 pins.
 
 The table gives each bound and its derivation.
@@ -908,7 +908,7 @@ The table gives each bound and its derivation.
 =================  =======  ================================================================
 Figure             Bound    Derivation
 =================  =======  ================================================================
-``cells_added``    325      the patch's 260 cells and a quarter more for fanout and hold
+``cells_added``    325      the patch's 259 cells and a quarter more for fanout and hold
                             buffers of the repair (antenna diodes and filler cells are not
                             counted)
 ``cells_removed``  109      the cells that the patch removes, since the repair keeps every

@@ -57,11 +57,15 @@ L8     distant flops twinned      global rt.  -0.007     -0.007      -0.002     
 F5     ``1c956ba``                sign-off    +0.293     0.0         +0.037     --        0      789,502       signoff.rst
 L9     twins within fanout        global rt.  -0.106     -0.127      +0.025     0         --     --            closure.rst
 F6     ``dd80634``                sign-off    +0.261     0.0         +0.043     --        0      789,476       signoff.rst
+V1     1.1 ECO, full cones        sign-off    +0.261     0.0         +0.044     --        0      792,105       eco.rst
+V2     1.1 ECO, named-net cuts    sign-off    +0.261     0.0         +0.044     --        0      791,987       eco.rst
+F7     ``44e195f``, release 1.0   sign-off    +0.261     0.0         +0.043     --        0      789,476       signoff.rst
+F7     ``44e195f``, release 1.1   sign-off    +0.261     0.0         +0.044     --        0      791,987       eco.rst
 =====  =========================  ==========  =========  ==========  =========  ========  =====  ============  ==========================
 
 Area is the synthesized netlist with macros for T1, ``report_design_area``
 after placement and repair for P2, P4 and P5, and sign-off's standard-cell
-area for F1, F3 to F6 and L5. P1 ran in a separate build folder
+area for F1, F3 to F7, L5, V1 and V2. P1 ran in a separate build folder
 and its area report was not kept. The trials L1 to L6 ran in scratch build
 folders on seven threads from the working tree after ``fb019cc``, L2 to L6
 with the motion estimator's product stage, and read global-route estimates

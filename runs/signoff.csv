@@ -20,3 +20,24 @@ lazurite,setup_slack_ns,0.260529
 lazurite,synth_cells,40278
 lazurite,timed_endpoints,19776
 lazurite,wire_length_um,2.5102e+06
+lazurite_eco,bench_full_end_ns,107607
+lazurite_eco,bench_full_start_ns,54185.1
+lazurite_eco,bench_half_end_ns,214425
+lazurite_eco,bench_half_start_ns,771.7
+lazurite_eco,bench_idle_end_ns,37212.4
+lazurite_eco,bench_idle_start_ns,2432.4
+lazurite_eco,bench_lane_samples_per_cycle,1
+lazurite_eco,bench_max_latency_cycles,9
+lazurite_eco,cell_area_um2,791987
+lazurite_eco,core_area_um2,2.47272e+06
+lazurite_eco,die_area_um2,2.67081e+06
+lazurite_eco,excepted_endpoints,1296
+lazurite_eco,exceptions,16
+lazurite_eco,hold_slack_ns,0.043653
+lazurite_eco,max_delays_ns,8
+lazurite_eco,period_ns,8.695
+lazurite_eco,power_mw,20.4597
+lazurite_eco,setup_slack_ns,0.260632
+lazurite_eco,synth_cells,40378
+lazurite_eco,timed_endpoints,19878
+lazurite_eco,wire_length_um,2.56004e+06
