@@ -11,17 +11,24 @@ LANES   ?=
 # Placement and routing repeat exactly only at a fixed thread count; the
 # recorded figures (runs/signoff.csv) come from 14
 THREADS ?= 14
-export BUILD LANES
+# VARIANT=compact runs release 2.0's stages, see the section at the end
+VARIANT ?=
+export BUILD LANES VARIANT
+
+ECO     := build/eco
+COMPACT := build/compact
+COMPACT_STAGES := synth floorplan pdn scan place cts groute droute eco final gds
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 YOSYS    := TMPDIR=/tmp yosys -c
 SIGNOFF  := signoff run signoff/lazurite.toml
 
-CONFIG := flow/config.tcl
+CONFIG := flow/config.tcl $(if $(VARIANT),$(sort $(wildcard flow/$(VARIANT)/*)))
 SDC    := constraints/func.sdc
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: eco-picture eco-signoff-run eco-own-checks eco-release eco-design eco-source eco-synth eco-patch eco-route eco-final eco-gds sram-access sram-access-fault views views-check views-fault all synth floorplan pdn scan place cts groute droute eco final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff picture vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
+.PHONY: drc-markers drc-markers-fault compact-picture region-density compact-check-floorplan compact-early compact-signoff-run compact-own-checks compact-release compact-views \
+  compact-signoff $(addprefix compact-,$(COMPACT_STAGES)) signoff-releases eco-fulldeck pin-order pin-order-fault eco-picture eco-signoff-run eco-own-checks eco-release eco-design eco-source eco-synth eco-patch eco-route eco-final eco-gds sram-access sram-access-fault views views-check views-fault all synth floorplan pdn scan place cts groute droute eco final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff picture vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
 
 all: gds
 
@@ -53,7 +60,12 @@ run = $(call run_in,$(BUILD),$(1),$(2))
 # Flow
 # -----------------------------------------------------------------------------
 
+ifeq ($(VARIANT),compact)
+# Release 2.0 starts from the synthesis of the release 1.1 RTL
+$(eval $(call inputs,synth,$(ECO)/synth.v))
+else
 $(eval $(call inputs,synth,flow/synth.tcl $(CONFIG) design.json $(RTL)))
+endif
 $(eval $(call inputs,floorplan,flow/floorplan.tcl $(CONFIG) $(BUILD)/synth.v))
 $(eval $(call inputs,pdn,flow/pdn.tcl $(CONFIG) $(BUILD)/floorplan.odb))
 $(eval $(call inputs,scan,flow/scan.tcl flow/wire_rc.tcl $(CONFIG) $(SDC) $(BUILD)/pdn.odb))
@@ -65,8 +77,13 @@ $(eval $(call inputs,eco,flow/eco_extract.tcl flow/eco.tcl flow/procs.tcl flow/w
 $(eval $(call inputs,final,flow/final.tcl flow/procs.tcl $(CONFIG) $(SDC) $(BUILD)/eco.odb))
 $(eval $(call inputs,gds,flow/stream.py $(BUILD)/final.def))
 
+ifeq ($(VARIANT),compact)
+$(BUILD)/synth.v: $(BUILD)/synth.inputs
+	cp $(ECO)/synth.v $@
+else
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	$(call run,synth,$(YOSYS) flow/synth.tcl)
+endif
 
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
@@ -133,7 +150,7 @@ early: $(BUILD)/scan.odb
 	$(SIGNOFF) -j $(THREADS) --early $(BUILD)/scan.odb --out build/signoff/early
 
 check-floorplan: $(BUILD)/scan.odb
-	DATABASE=$(BUILD)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl
+	DATABASE=$(BUILD)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(BUILD)/check_floorplan.txt
 
 # The check must fail on a database whose u_buf1 faces away from its channel
 check-floorplan-fault: $(BUILD)/scan.odb
@@ -158,15 +175,24 @@ reset-xcheck: $(BUILD)/synth.v
 # 1.0 in the build folder by default, the release 1.1 ECO with LAYOUT=build/eco
 LAYOUT ?= $(BUILD)
 
-# Frozen outline, as the specification states it
+# Frozen outline, as the specification states it (section 8.1, and 11.2
+# for release 2.0)
+ifeq ($(VARIANT),compact)
+DIE_WIDTH   := 1814.40
+DIE_HEIGHT  := 1209.60
+UTILIZATION := 0.66
+else
 DIE_WIDTH   := 2001.60
 DIE_HEIGHT  := 1334.34
+UTILIZATION := 0.53
+endif
 DIE_MARGIN  := 30.24
 CHECKS      := $(LAYOUT)/checks
 SPEF        := $(LAYOUT)/final.spef
 SPEF_SLOW   := $(LAYOUT)/final_slow.spef
 SPEF_FAST   := $(LAYOUT)/final_fast.spef
-DESIGN       = $(if $(filter $(ECO),$(LAYOUT)),eco/design.json,design.json)
+# Releases 1.1 and 2.0 run the release 1.1 bench
+DESIGN       = $(if $(filter $(ECO) $(COMPACT),$(LAYOUT)),eco/design.json,design.json)
 
 # Each corner reads its own parasitics, see write_corner_spefs in flow/procs.tcl
 clock-tree: $(LAYOUT)/final.odb
@@ -186,12 +212,13 @@ clock-tree-fault: $(LAYOUT)/final.odb
 # The floorplan is that of release 1.0 for both layouts
 outline: $(BUILD)/floorplan.odb $(LAYOUT)/final.odb
 	FLOORPLAN=$(BUILD)/floorplan.odb DATABASE=$(LAYOUT)/final.odb DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
-	  MARGIN=$(DIE_MARGIN) openroad -exit -no_init -threads 1 scripts/outline.tcl
+	  MARGIN=$(DIE_MARGIN) UTILIZATION=$(UTILIZATION) openroad -exit -no_init -threads 1 scripts/outline.tcl
 
 # The check must fail on a frozen width one site short
 outline-fault: $(BUILD)/floorplan.odb $(LAYOUT)/final.odb
 	@mkdir -p $(CHECKS)
 	@if FLOORPLAN=$(BUILD)/floorplan.odb DATABASE=$(LAYOUT)/final.odb DIE_HEIGHT=$(DIE_HEIGHT) MARGIN=$(DIE_MARGIN) \
+	  UTILIZATION=$(UTILIZATION) \
 	  DIE_WIDTH=$$(awk 'BEGIN { printf "%.2f", $(DIE_WIDTH) - 0.48 }') \
 	  openroad -exit -no_init -threads 1 scripts/outline.tcl > $(CHECKS)/outline_fault.log 2>&1; then \
 	  echo "outline passed a wrong frozen width"; exit 1; fi
@@ -310,13 +337,14 @@ sram-access-fault:
 	  echo "sram_access passed the RTL with mutant 98"; exit 1; fi
 	@grep "FAIL  test=workload  u_line_buffer.u_buf1 read and written at one edge" $(CHECKS)/sram_access_fault/sram_access.txt
 
+ifneq ($(VARIANT),compact)
+
 # -----------------------------------------------------------------------------
 # Release 1.1 ECO
 # -----------------------------------------------------------------------------
 
 # The ECO patches a copy of the release 1.0 sources and changes the routed
 # release 1.0 database, so rtl/, tb/, model/ and tests/cases/ stay as they are
-ECO         := build/eco
 ECO_SRC     := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch
 ECO_CASES   := $(sort $(wildcard eco/tests/cases/*))
@@ -385,6 +413,8 @@ eco-route:  $(ECO)/eco.odb
 eco-final:  $(ECO)/final.odb
 eco-gds:    $(ECO)/final.gds
 
+endif
+
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
@@ -413,12 +443,98 @@ eco-own-checks: $(ECO)/final.gds
 eco-release: $(ECO)/final.gds
 	$(ECO_SIGNOFF) -j $(THREADS) --release --out build/signoff/eco_release
 
-signoff: signoff-run own-checks eco-signoff-run eco-own-checks
+signoff-releases: signoff-run own-checks eco-signoff-run eco-own-checks
 
 eco-design: $(ECO_SRC)/design.json
 	$(ECO_SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 
-ci: design eco-design sram-access sram-access-fault check-floorplan check-floorplan-fault reset-xcheck early
+# Release 1.1 against the kit's main and extra DRC rules, with its sign-off
+# configuration left as it is (runs/fulldeck.rst)
+eco-fulldeck: $(ECO)/final.gds
+	signoff run signoff/lazurite_eco_fulldeck.toml -j $(THREADS) --only drc --out build/signoff/eco_fulldeck
+	python3 scripts/drc_markers.py build/signoff/eco_fulldeck/drc --database $(ECO)/final.def | tee $(ECO)/checks/fulldeck_markers.txt
+
+# -----------------------------------------------------------------------------
+# Release 2.0: the compact derivative
+# -----------------------------------------------------------------------------
+
+# Release 2.0 lays out the release 1.1 synthesis anew in the outline of
+# flow/compact/config.tcl, with release 1.0's stage scripts and
+# VARIANT=compact, in a make of its own on build/compact
+COMPACT_MAKE    = $(MAKE) --no-print-directory VARIANT=compact BUILD=$(COMPACT)
+COMPACT_SIGNOFF := signoff run signoff/lazurite_compact.toml
+ifneq ($(VARIANT),compact)
+
+$(addprefix compact-,$(COMPACT_STAGES)): compact-%: $(ECO)/synth.v
+	$(COMPACT_MAKE) $*
+
+compact-check-floorplan: $(ECO)/synth.v
+	$(COMPACT_MAKE) check-floorplan check-floorplan-fault
+
+compact-early: compact-scan
+	$(COMPACT_SIGNOFF) -j $(THREADS) --early $(COMPACT)/scan.odb --out build/signoff/compact_early
+
+compact-signoff-run: compact-gds
+	$(COMPACT_SIGNOFF) -j $(THREADS) $(RECORD) --out build/signoff/lazurite_compact
+
+compact-own-checks: compact-gds
+	$(COMPACT_MAKE) -k $(LAYOUT_CHECKS) pin-order pin-order-fault drc-markers drc-markers-fault
+
+compact-release: compact-gds
+	$(COMPACT_SIGNOFF) -j $(THREADS) --release --out build/signoff/compact_release
+
+compact-views: compact-gds
+	$(COMPACT_MAKE) views
+
+compact-signoff: compact-signoff-run compact-own-checks
+
+# All three releases: 1.0 and 1.1 in one make, release 2.0 in another beside
+# it once the release 1.1 synthesis that both read is there. Both run to
+# their end, and either failing fails the target.
+signoff: $(ECO)/synth.v
+	@$(MAKE) signoff-releases & releases=$$!; \
+	$(MAKE) compact-signoff; compact=$$?; \
+	wait $$releases; releases=$$?; \
+	echo "releases 1.0 and 1.1: exit $$releases, release 2.0: exit $$compact"; \
+	test $$releases -eq 0 -a $$compact -eq 0
+
+else
+
+# Release 2.0's pins against release 1.1's: the same edges, in the same
+# order along each, and the plan that the floorplan read equal to release
+# 1.1's database
+pin-order: $(BUILD)/final.odb $(ECO)/final.odb
+	@mkdir -p $(CHECKS)
+	DATABASE=$(ECO)/final.odb OUT=$(CHECKS)/pins_release_1p1.txt openroad -exit -no_init scripts/pin_order.tcl > $(CHECKS)/pin_order.log
+	DATABASE=$(BUILD)/final.odb OUT=$(CHECKS)/pins.txt openroad -exit -no_init scripts/pin_order.tcl >> $(CHECKS)/pin_order.log
+	python3 scripts/check_pin_order.py --release $(CHECKS)/pins_release_1p1.txt --plan flow/compact/pins_release_1p1.txt \
+	  --layout $(CHECKS)/pins.txt | tee $(CHECKS)/pin_order.txt
+
+# Every marker of release 2.0's sign-off DRC, those inside the kit's macros
+# too, which drc leaves out
+drc-markers: $(BUILD)/final.def
+	@mkdir -p $(CHECKS)
+	python3 scripts/drc_markers.py build/signoff/lazurite_compact/drc --database $(BUILD)/final.def | tee $(CHECKS)/drc_markers.txt
+
+# The check must fail on one marker between u_buf1 and u_buf2
+drc-markers-fault: $(BUILD)/final.def
+	@mkdir -p $(CHECKS)
+	@if python3 scripts/drc_markers.py build/signoff/lazurite_compact/drc --database $(BUILD)/final.def --fault marker \
+	  > $(CHECKS)/drc_markers_fault.txt 2>&1; then \
+	  echo "drc_markers passed a marker between two macros"; exit 1; fi
+	@grep "FAIL  M2.b  1 markers, u_buf1+u_buf2" $(CHECKS)/drc_markers_fault.txt
+
+# The check must fail once two pins of one edge change places
+pin-order-fault: pin-order
+	@if python3 scripts/check_pin_order.py --release $(CHECKS)/pins_release_1p1.txt --plan flow/compact/pins_release_1p1.txt \
+	  --layout $(CHECKS)/pins.txt --fault swap > $(CHECKS)/pin_order_fault.txt 2>&1; then \
+	  echo "check_pin_order passed two swapped pins"; exit 1; fi
+	@grep "FAIL  order_west" $(CHECKS)/pin_order_fault.txt
+
+endif
+
+ci: design eco-design sram-access sram-access-fault check-floorplan check-floorplan-fault reset-xcheck early \
+    compact-check-floorplan compact-early
 
 # Pictures of the routed GDS and of the placement by unit, for runs/
 picture: $(BUILD)/final.gds $(BUILD)/place.odb
@@ -432,11 +548,21 @@ eco-picture: $(ECO)/final.odb
 	  openroad -exit -no_init scripts/layout_boxes.tcl > $(ECO)/boxes.log
 	$(PYTHON_EXE) scripts/layout_picture.py $(ECO)/boxes.txt runs/eco_layout.png
 
+# Release 2.0's routed GDS, and its placement by unit
+compact-picture: compact-gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(COMPACT)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/compact_layout.png
+	DATABASE=$(COMPACT)/place.odb BOXES=$(COMPACT)/place_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl > $(COMPACT)/place_boxes.log
+	$(PYTHON_EXE) scripts/layout_picture.py $(COMPACT)/place_boxes.txt runs/compact_placed.png
+
+# Cell area and density by floorplan region of a placed database
+region-density: $(BUILD)/place.odb
+	DATABASE=$(BUILD)/place.odb OUT=$(BUILD)/place_regions.txt openroad -exit -no_init scripts/region_density.tcl
+
 # Bench vectors from the reference model
 vectors:
 	python3 model/generate_vectors.py
 
 clean:
-	rm -rf $(BUILD) $(ECO)
+	rm -rf $(BUILD) $(ECO) $(COMPACT)
 
 FORCE:

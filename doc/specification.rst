@@ -917,3 +917,239 @@ Figure             Bound    Derivation
 ``nets_rerouted``  1,200    twice the about 600 nets whose pins the patch and the repair
                             change, for the neighbours that the router moves
 =================  =======  ================================================================
+
+11 Release 2.0
+==============
+
+11.1 Derivative
+---------------
+
+Release 2.0 is a compact derivative of release 1.1 for a receive ASIC that
+needs the same block in less area. Its function, RTL and bench are release
+1.1's, exactly as ``make eco-source`` builds them from ``eco/``, with
+``LANES`` = 1 and the same five macros at full size. It is laid out anew from
+the synthesis of the release 1.1 RTL (``build/eco/synth.v``) in a smaller
+outline, with release 1.0's stage scripts and the settings of
+``flow/compact/config.tcl``, in its own build folder ``build/compact``.
+Releases 1.0 and 1.1 keep their flow, settings and databases. Every target
+of this specification holds unchanged for release 2.0 (sections 6 to 9).
+Release 2.0 adds three bars: a die of at most 2,200,000 um², a die 1.49 to
+1.51 times as wide as tall, and the kit's extra DRC rules on every sign-off
+run.
+
+11.2 Outline
+------------
+
+The outline is derived as in section 8.1, from the release 1.1 scan netlist:
+the standard-cell area after the scan flip-flops replace the plain ones and
+the synthesis buffers are removed (``build/compact/floorplan.txt``,
+``scan_netlist_area_um2``), plus the macro area, with the same margin of
+30.24 um and an aspect ratio of 1.5.
+
+At 65% the derivation gives a die of 1,826.3 × 1,217.5 um, that is
+2,223,612 um², which lies above the 2,200,000 um² bar. The die is therefore
+taken as the largest one of aspect ratio 1.5 within the bar whose core lies
+on whole rows and sites: the die height may be at most
+(2,200,000 / 1.5)^½ = 1,211.06 um, so the core takes 304 rows
+(1,149.12 um) and the die is 1,209.60 um tall, and the die width of
+1.5 × 1,209.60 = 1,814.40 um gives a core of 3,654 sites (1,753.92 um).
+
+==================================  ======================
+Quantity                            Value
+==================================  ======================
+Standard-cell area, scan netlist    677,166.7 um²
+Macro area                          650,898.7 um²
+Die at 65%, solved                  1,826.31 × 1,217.54 um (2,223,612 um²)
+Largest die height within the bar   1,211.06 um
+Core, rounded                       1,753.92 × 1,149.12 um (304 rows, 3,654 sites)
+Die                                 1,814.40 × 1,209.60 um
+Die area                            2,194,698 um²
+Aspect ratio                        1.5000
+Starting utilization                65.89% (66.17% with the macro interface cells)
+==================================  ======================
+
+The die, core and margin are fixed numbers in ``flow/compact/config.tcl``,
+set before the first placement, and ``make outline`` and the floorplan check
+hold release 2.0 to them and to a starting utilization of 0.66 ± 0.01. The
+core is 2,015,465 um² against 2,472,715 um² for release 1.0, 18.5% less,
+and the die 17.8% less.
+
+11.3 Arrangement
+----------------
+
+Release 1.0's arrangement was checked against the smaller core first. Its
+column keeps the same height, 4 × 191.34 + 2 × 79.38 = 924.1 um, so it
+leaves 215 um of the 1,149 um core height below it instead of 339 um. With a
+150 um ingress strip the east region would be 1,753.9 - 150.2 - 784 - 10 =
+810 um wide. The table compares the areas that each arrangement leaves for
+the east units (estimator, CORDIC, lane, solver, egress and the coefficient
+memory's registers), whose scan-netlist cells take about 560,000 um², and
+about 650,000 um² once the clock tree and repair add their usual 15 to 20%
+(release 1.0: 682,154 um² at the floorplan, 791,987 um² routed).
+
+=========================================  ==============  ===============  ===========
+Arrangement                                East region     Under the        East units
+                                           (free rows)     column, used     once routed
+=========================================  ==============  ===============  ===========
+Release 1.0: 150 um strip, area under the  870,000 um²     bus corner only  0.75
+column kept for the bus corner
+Release 2.0: 48 um strip, area under the   982,000 um²     166,000 um²      0.57
+column open to logic
+=========================================  ==============  ===============  ===========
+
+Release 1.0's arrangement would pack the east units at about 75% of their
+rows once routed, with the west strip and the area under the column nearly
+empty, while release 1.0's own east region held 55% after placement. It is
+not kept. Release 2.0 keeps the column, its orientations and its channels,
+which the line buffer's read paths rely on, and changes two things:
+
+- The ingress strip narrows from 150 um to 48 um (100 sites). The ingress
+  takes about 6,200 um², and the strip's rows beside the beamformer pins
+  (the ingress band, 50 um beyond the pins on either side) hold it at about
+  a fifth of their area. The rest of the strip stays blocked during global
+  placement, as in release 1.0, and carries the beamformer and write-data
+  wires north to channel C1.
+- The area under the column (842 × 215 um, 166,000 um² of rows) is no longer
+  blocked, so that the CORDIC and the bus interface can use it. It joins the
+  east region along its whole east edge, so no path from it crosses the
+  column.
+- ``u_buf1`` and ``u_buf2``, which release 1.0 places back to back, stand one
+  row (3.78 um) apart. Where they abut, their Metal2 lies 0.05 um apart and
+  their n-wells merge, which breaks M2.b and NW.b1 of the kit's rules inside
+  the macros' outlines (runs/fulldeck.rst). The column is then 927.9 um
+  tall.
+
+11.4 Regions
+------------
+
+The data still flows from west to east. Beamformer samples enter the ingress
+beside channel C2 on the west edge, are written into the line buffer through
+both channels, and leave the channels' east mouths as read data for the
+motion estimator and the lane. The estimator's correlations go to the
+CORDIC, whose rotated coefficients go into ``u_coef`` through its write
+buffer, and the lane reads them back from ``u_coef``'s holding register. The
+lane's products go to the solver, and the egress drives the uplink pins on
+the east edge. The regions follow that flow:
+
+===========================  ==============================  ============================  ===========  ==========  =======
+Region                       Extent (die, um)                Holds                         Rows (um²)   Cells       Density
+                                                                                                        (um², scan
+                                                                                                        netlist)
+===========================  ==============================  ============================  ===========  ==========  =======
+West strip                   x 30.2–68.2, y 30.2–1,179.4     ingress in its band beside    47,300       6,200       0.13
+                                                             the beamformer pins
+Channels C1 and C2           x 78.2–862.2, 79.4 um each      read registers, pin buffers,  86,000       36,000      0.42
+                                                             bank mux, hold buffers
+Under the column             x 30.2–862.2, y 30.2–245.2      CORDIC, bus corner (bridge,   166,000      101,000     0.61
+                                                             register file, reset
+                                                             synchronizers) under the AHB
+                                                             pins
+East, north band             beside and under ``u_coef``     lane, coefficient registers   } 989,000    } 539,000   } 0.55
+East, middle                 the channels' east mouths       motion estimator, solver
+                             eastwards
+East, east edge              beside the uplink pins          egress
+===========================  ==============================  ============================  ===========  ==========  =======
+
+The cell areas come from ``scripts/unit_cells.tcl`` on the release 1.1 RTL,
+which maps each unit on its own (609,980 um² in all; lane 169,381, solver
+158,596, estimator 102,391, CORDIC 75,865, egress 46,667, line buffer
+27,469, register file 8,777, coefficient memory 8,295, AHB bridge 5,904,
+ingress 5,585 um²), scaled by 1.11 to the flat scan netlist's 677,167 um².
+The whole core's rows are then filled to 53% at the scan netlist and to
+about 62% once routed. The regions are guides for global placement, not
+fences: only the west strip outside the ingress band and the middle rows of
+each channel are blocked, and only during global placement, as in release
+1.0. ``scripts/region_density.tcl`` gives each region's measured cell area
+and density after placement, with each unit's flip-flops counted by name
+(runs/compact.rst).
+
+11.5 Routing through the channels and across the column
+-------------------------------------------------------
+
+The macros block Metal1 to Metal4 over the column, which leaves Metal5 and
+TopMetal1 across it. Each 512×64 macro has 64 read-data, 64 write-data, 64
+bit-mask and 9 address pins and three enables on its 784 um pin edge, and
+its bist pins are tied. A channel serves two macros: 256 data and mask pins
+and 24 address and enable pins within its 79.4 um. The read registers and
+pin buffers sit under the pins, so the wires that run along a channel are the
+pair's read data leaving at the east mouth (64 bits after the bank mux, and
+the 64 read-register outputs that the estimator and lane take directly)
+and the write data, mask and address arriving from the west strip (about 140
+nets). The channel's 79.4 um holds 189 Metal3 and 189 Metal5 horizontal
+tracks at 0.42 um, so about 300 nets use about 40% of them, as in release
+1.0, whose channels are the same.
+
+Across the column the only nets are those between the west strip and the
+east region: the pulse-3 samples and the ingress controls (about 70 nets)
+run through channel C2 to the lane and the estimator, and a few clock and
+reset nets cross on TopMetal1. The west strip's 48 um carries the write data
+for C1 north over 460 um on Metal2 and Metal4 (100 tracks each).
+
+11.6 Pins
+---------
+
+Every pin stays on its release 1.1 edge and in its release 1.1 order along
+that edge: 70 pins on the west edge, 108 on the south edge, 69 on the east
+edge and none on the north edge. ``flow/compact/pins_release_1p1.txt`` lists
+release 1.1's pins in order along each edge, as ``scripts/pin_order.tcl``
+wrote it from the release 1.1 database, and ``flow/compact/pins.tcl`` maps
+each place onto the new die:
+
+- West and east pins keep their distance from the north edge, since the
+  column hangs from it: the beamformer pins stay beside channel C2 and the
+  uplink pins at the same height on the east edge.
+- South pins are mapped piece by piece between the core's west edge, the
+  column's east edge and the die's east edge, so the AHB pins stay under the
+  column and ``clk`` and the scan pins east of it. ``clk`` lies at 1,226.4 um,
+  below the register population.
+
+Each place is then put on its layer's tracks, at least two tracks apart.
+``make pin-order`` holds the routed release 2.0 database to release 1.1's
+database: the same pins on the same edges and layers, in the same order.
+
+11.7 Power grid
+---------------
+
+The grid is release 1.0's: Metal1 rails, Metal5 straps across each macro's
+Metal4 supply pins, and TopMetal1 stripes of 4 um at a 50.4 um pitch that
+carry the supply pins. The narrower die has 36 stripe pairs instead of 39,
+each 9% shorter, and carries the same power at 22% more current per unit of
+area. Release 1.0 measured 0.049% static IR drop, so release 2.0 is expected
+at about 0.06%, far inside the 3% limit.
+
+11.8 Clock tree
+---------------
+
+The tree is built as in section 8.4, from the root at ``clk`` on the south
+edge. The farthest sink, under ``u_coef`` in the north-east corner, lies
+about 1,700 um of Manhattan distance from the root, against about 2,500 um
+in release 1.0, so the tree needs fewer of its 300 um stages. Both gate
+levels keep their 0.4 ns each at the slow corner. The macros and small
+gated nets are padded to the same floor of 2.15 ns at the slow corner, and
+the padding trim then removes what arrives after the deepest unpadded sink,
+so the tree should leave placement below release 1.0's 2.5 ns insertion and
+0.5 ns skew at the slow corner, inside the budget of 2.7 ns and 0.6 ns at
+every corner.
+
+11.9 Paths at the new distances
+-------------------------------
+
+- The SRAM read paths end at the read registers beside the pins, which the
+  floorplan places as in release 1.0, so their 1.2 ns budget (section 9) is
+  unchanged. The bank mux and the estimator's and lane's operand registers
+  sit at the channels' east mouths, within about 300 um of them.
+- The combiner's operands come from the line buffer (the channels' east
+  mouths), from the ingress (through C2, about 800 um) and from ``u_coef``'s
+  holding register on the north edge. The lane sits between them, about
+  500 um from the farthest, as in release 1.0.
+- The CORDIC's write into ``u_coef`` runs from the area under the column to
+  the coefficient write buffer on the north edge, about 1,000 um of wire,
+  once per segment and from a register.
+
+11.10 Full DRC deck
+-------------------
+
+Release 2.0 is signed off with the kit's main and extra DRC rules. Release
+1.1's GDS was run once against both (``make eco-fulldeck``, runs/fulldeck.rst),
+and any marker found there that lies in release 1.0's layout is designed out
+of release 2.0.

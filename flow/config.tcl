@@ -45,11 +45,39 @@ set site            CoreSite
 set pin_layer_x     Metal2
 set pin_layer_y     Metal3
 
+# Frozen outline of section 8.1 of the specification: die, margin on every
+# side, and the strip west of the macro column that holds the ingress
+set die_size        {2001.60 1334.34}
+set die_margin      30.24
+set ingress_strip   150.0
+
+# Space between u_buf1 and u_buf2, which abut back to back
+set column_gap      0.0
+
+# Pins: empty for the pin placer's regions, or a file of pins in order along
+# each edge (scripts/pin_order.tcl) whose places are mapped onto this die
+set pin_plan        {}
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 
 set scan_chains     8
+
+# flow/scan.tcl moves clk below the middle of the placed registers, and
+# blocks the area under the macro column during global placement but for
+# the bus corner, an opening of this width and height at the column's
+# south-east end
+set clock_pin_moved 1
+set south_guide     1
+set south_opening   {200.0 150.0}
+
+# The ingress band of the west strip reaches this far beyond the beamformer
+# pins on either side
+set ingress_margin  50.0
+
+# flow/cts.tcl pads early leaf nets up to this arrival at the slow corner
+set clock_leaf_floor_ns 2.15
 
 # -----------------------------------------------------------------------------
 # Placement and routing
@@ -60,3 +88,12 @@ set clock_layers    {Metal3 Metal5}
 set top_layer       TopMetal1
 set place_density   0.62
 set filler_cells    {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# -----------------------------------------------------------------------------
+# Variants
+# -----------------------------------------------------------------------------
+
+# VARIANT=compact gives release 2.0's settings, see flow/compact/config.tcl
+if {[info exists ::env(VARIANT)] && $::env(VARIANT) ne ""} {
+  source flow/$::env(VARIANT)/config.tcl
+}

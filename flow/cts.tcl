@@ -211,8 +211,9 @@ source constraints/func.sdc
 
 # The tree builder clocks the macros early by their internal insertion
 # delay, and leaves a few small gated nets short. Such leaf nets get buffers
-# beside their sinks until they reach the floor, at the slow corner.
-set floor_ns   2.15
+# beside their sinks until they reach the floor ($clock_leaf_floor_ns of
+# flow/config.tcl), at the slow corner.
+set floor_ns   $clock_leaf_floor_ns
 set delay_cell [$db findMaster sg13g2_buf_4]
 set leaves     [dict create]
 

@@ -44,12 +44,12 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 
 # The outline is frozen with the RTL, so a later netlist keeps the die that
-# the frozen scan netlist gave at 53% utilization. The margin of 30.24 um is
-# 8 rows and 63 sites, so rows and tracks start on the die's own grid.
+# the frozen scan netlist gave at 53% utilization (release 2.0: the die of
+# flow/compact/config.tcl). The margin of 30.24 um is 8 rows and 63 sites,
+# so rows and tracks start on the die's own grid.
 set dbu        [$block getDbUnitsPerMicron]
-set die_width  2001.60
-set die_height 1334.34
-set margin     30.24
+lassign $die_size die_width die_height
+set margin     $die_margin
 set site_width 0.48
 set row_height 3.78
 
@@ -57,6 +57,16 @@ set core_left   $margin
 set core_bottom $margin
 set core_right  [expr {$die_width - $margin}]
 set core_top    [expr {$die_height - $margin}]
+
+# Standard-cell area of the scan netlist, before the interface cells below,
+# for the outline's derivation
+set scan_netlist_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set scan_netlist_area [expr {$scan_netlist_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -75,7 +85,6 @@ make_tracks $top_layer
 # Four line buffers in a column beside the ingress strip, from the north
 # edge down: u_buf0 over channel C1 over u_buf1, then u_buf2 over channel C2
 # over u_buf3, each pair with its pins facing into its channel
-set ingress_strip 150.0
 set channel       [expr {21 * $row_height}]
 set halo          10.0
 
@@ -94,7 +103,7 @@ set column_right  [expr {$column_left + $buffer_width}]
 
 set buffer0_bottom [expr {$core_top - $buffer_height}]
 set buffer1_bottom [expr {$buffer0_bottom - $channel - $buffer_height}]
-set buffer2_bottom [expr {$buffer1_bottom - $buffer_height}]
+set buffer2_bottom [expr {$buffer1_bottom - $buffer_height - $column_gap}]
 set buffer3_bottom [expr {$buffer2_bottom - $channel - $buffer_height}]
 
 place_macro -macro_name [[macro *u_buf0.u_macro] getName] -location [list $column_left $buffer0_bottom] -orientation R0
@@ -252,31 +261,35 @@ set channel2_middle [expr {$buffer3_bottom + $buffer_height + $channel / 2}]
 set east_middle     [expr {($channel1_middle + $channel2_middle) / 2}]
 set up_span         200.0
 
-set_io_pin_constraint -region left:$channel2_middle-$channel1_middle \
-  -pin_names [get_ports {bf_*}]
-set_io_pin_constraint -region right:[expr {$east_middle - $up_span}]-[expr {$east_middle + $up_span}] \
-  -pin_names [get_ports {up_*}]
-set_io_pin_constraint -region bottom:$core_left-[expr {$column_right}] \
-  -pin_names [get_ports {ahb_* hclk hresetn}]
-set_io_pin_constraint -region bottom:[expr {$column_right}]-$core_right \
-  -pin_names [get_ports {scan_* rst_n}]
+if {$pin_plan eq ""} {
+  set_io_pin_constraint -region left:$channel2_middle-$channel1_middle \
+    -pin_names [get_ports {bf_*}]
+  set_io_pin_constraint -region right:[expr {$east_middle - $up_span}]-[expr {$east_middle + $up_span}] \
+    -pin_names [get_ports {up_*}]
+  set_io_pin_constraint -region bottom:$core_left-[expr {$column_right}] \
+    -pin_names [get_ports {ahb_* hclk hresetn}]
+  set_io_pin_constraint -region bottom:[expr {$column_right}]-$core_right \
+    -pin_names [get_ports {scan_* rst_n}]
 
-# The compute clock starts below the middle of the free core area, and
-# flow/scan.tcl moves it below the middle of the placed registers
-set free_x 0.0
-set free_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set area [$box area]
-  set free_x [expr {$free_x + $area * [$box xCenter]}]
-  set free_area [expr {$free_area + $area}]
+  # The compute clock starts below the middle of the free core area, and
+  # flow/scan.tcl moves it below the middle of the placed registers
+  set free_x 0.0
+  set free_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set area [$box area]
+    set free_x [expr {$free_x + $area * [$box xCenter]}]
+    set free_area [expr {$free_area + $area}]
+  }
+  set clock_x [expr {round($free_x / $free_area / $dbu / $site_width) * $site_width}]
+  # place_pin takes the centre, so the 1 um pin is centred 0.5 um inside the
+  # edge to stay within the die
+  place_pin -pin_name clk -layer $pin_layer_x -location [list $clock_x 0.5] -pin_size {0.2 1.0}
+
+  place_pins -hor_layers $pin_layer_y -ver_layers $pin_layer_x -min_distance 2 -min_distance_in_tracks
+} else {
+  source flow/compact/pins.tcl
 }
-set clock_x [expr {round($free_x / $free_area / $dbu / $site_width) * $site_width}]
-# place_pin takes the centre, so the 1 um pin is centred 0.5 um inside the
-# edge to stay within the die
-place_pin -pin_name clk -layer $pin_layer_x -location [list $clock_x 0.5] -pin_size {0.2 1.0}
-
-place_pins -hor_layers $pin_layer_y -ver_layers $pin_layer_x -min_distance 2 -min_distance_in_tracks
 
 # -----------------------------------------------------------------------------
 # Check and report
@@ -305,6 +318,7 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $build/floorplan.txt w]
+puts $report [format "%-22s %12.1f" scan_netlist_area_um2 $scan_netlist_area]
 puts $report [format "%-22s %12.1f" cell_area_um2 $cell_area]
 puts $report [format "%-22s %12.1f" macro_area_um2 $macro_area]
 puts $report [format "%-22s %12.1f" core_area_um2 [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]]

@@ -35,9 +35,7 @@ set_dont_use $dont_use
 # span the column. The blockages hold only during global placement, so that
 # repair and the clock tree can still buffer across them.
 set halo            10.0
-set bus_width       200.0
-set bus_height      150.0
-set ingress_margin  50.0
+lassign $south_opening bus_width bus_height
 set interface_rows  4
 set dbu             [$block getDbUnitsPerMicron]
 set core            [$block getCoreArea]
@@ -52,11 +50,17 @@ set strip_right     [expr {$column_left - round($halo * $dbu)}]
 set south_top       [expr {$column_bottom - round($halo * $dbu)}]
 set bus_left        [expr {$column_right - round($bus_width * $dbu)}]
 set bus_top         [expr {[$core yMin] + round($bus_height * $dbu)}]
-set guides [list \
-  [odb::dbBlockage_create $block [$core xMin] [$core yMin] $bus_left $south_top] \
-  [odb::dbBlockage_create $block $bus_left $bus_top $column_right $south_top] \
+
+# Release 2.0 keeps the area under the column for logic ($south_guide 0)
+set guides {}
+if {$south_guide} {
+  lappend guides \
+    [odb::dbBlockage_create $block [$core xMin] [$core yMin] $bus_left $south_top] \
+    [odb::dbBlockage_create $block $bus_left $bus_top $column_right $south_top]
+}
+lappend guides \
   [odb::dbBlockage_create $block [$core xMin] $south_top $strip_right $ingress_bottom] \
-  [odb::dbBlockage_create $block [$core xMin] $ingress_top $strip_right [$core yMax]]]
+  [odb::dbBlockage_create $block [$core xMin] $ingress_top $strip_right [$core yMax]]
 
 # Each channel lies above a macro that faces north
 set reserved [expr {round(($halo + $interface_rows * 3.78) * $dbu)}]
@@ -77,18 +81,21 @@ foreach guide $guides {
 }
 
 # The compute clock enters below the middle of the register population,
-# which the guides move east of where the floorplan could place it
-set flop_x 0.0
-set flops  0
-foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] eq "NULL"} continue
-  set box [$inst getBBox]
-  set flop_x [expr {$flop_x + ([$box xMin] + [$box xMax]) / 2.0}]
-  incr flops
+# which the guides move east of where the floorplan could place it. Release
+# 2.0 keeps release 1.1's pin order, so its clk stays where the plan put it.
+if {$clock_pin_moved} {
+  set flop_x 0.0
+  set flops  0
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    set box [$inst getBBox]
+    set flop_x [expr {$flop_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr flops
+  }
+  set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+  set clock_x    [expr {round($flop_x / $flops / $dbu / $site_width) * $site_width}]
+  place_pin -pin_name clk -layer $pin_layer_x -location [list $clock_x 0.5] -pin_size {0.2 1.0}
 }
-set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
-set clock_x    [expr {round($flop_x / $flops / $dbu / $site_width) * $site_width}]
-place_pin -pin_name clk -layer $pin_layer_x -location [list $clock_x 0.5] -pin_size {0.2 1.0}
 
 # -----------------------------------------------------------------------------
 # Chains

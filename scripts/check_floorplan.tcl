@@ -28,7 +28,12 @@ proc macro {pattern} {
 # Settings
 # -----------------------------------------------------------------------------
 
-target settings_utilization [expr {$utilization == 0.53}]  "flow utilization $utilization"
+# Starting utilization of the specification: section 8.1 for release 1.0,
+# section 11.2 for release 2.0 (VARIANT=compact)
+set compact          [expr {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "compact"}]
+set spec_utilization [expr {$compact ? 0.66 : 0.53}]
+
+target settings_utilization [expr {$utilization == $spec_utilization}]  "flow utilization $utilization"
 target settings_aspect      [expr {$aspect_ratio == 1.5}]  "flow aspect ratio $aspect_ratio"
 target settings_layers      [expr {$signal_layers eq {Metal2 Metal5} && $top_layer eq "TopMetal1"}] \
   "signals [join $signal_layers -], supply pins $top_layer"
@@ -62,7 +67,8 @@ foreach inst [$block getInsts] {
   }
 }
 set used [expr {($cell_area + $macro_area) / ([$core dx] / double($dbu)) / ([$core dy] / double($dbu))}]
-target utilization [expr {abs($used - 0.53) <= 0.01}] [format "%.4f of the core (0.53 +- 0.01)" $used]
+target utilization [expr {abs($used - $spec_utilization) <= 0.01}] \
+  [format "%.4f of the core (%.2f +- 0.01)" $used $spec_utilization]
 
 # -----------------------------------------------------------------------------
 # Macros
@@ -87,6 +93,11 @@ target channels [expr {$channel1 >= 75 && $channel1 <= 85 && $channel2 >= 75 && 
 target column [expr {[$buffer0 yMax] == [$core yMax] && [$buffer1 xMin] == [$buffer0 xMin]
                      && [$buffer2 xMin] == [$buffer0 xMin] && [$buffer3 xMin] == [$buffer0 xMin]}] \
   "line buffers in one column from the north edge"
+# Release 2.0 keeps u_buf1 and u_buf2 apart, since their n-wells and
+# Metal2 break NW.b1 and M2.b where they abut
+set column_space [expr {([$buffer1 yMin] - [$buffer2 yMax]) / double($dbu)}]
+target column_gap [expr {abs($column_space - $column_gap) < 0.001 && (!$compact || $column_space >= 1.8)}] \
+  [format "u_buf1 %.2f um above u_buf2 (flow %.2f um)" $column_space $column_gap]
 target coef_north [expr {[$coef yMax] == [$core yMax] && [$coef xMin] > [$buffer0 xMax]}] \
   "u_coef on the north edge, east of the column"
 

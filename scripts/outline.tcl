@@ -3,10 +3,12 @@
 # =============================================================================
 
 # FLOORPLAN=floorplan.odb DATABASE=final.odb DIE_WIDTH=um DIE_HEIGHT=um MARGIN=um \
-#   openroad -exit -no_init scripts/outline.tcl
+#   [UTILIZATION=fraction] openroad -exit -no_init scripts/outline.tcl
 
+# Starting utilization: 0.53 for release 1.0 (specification 8.1), or
+# UTILIZATION for release 2.0 (section 11.2)
 set aspect_ratio   1.5
-set utilization    0.53
+set utilization    [expr {[info exists ::env(UTILIZATION)] ? $::env(UTILIZATION) : 0.53}]
 set utilization_by 0.01
 
 set missing {}

@@ -56,39 +56,60 @@ opt_clean -purge
 write_json $build/unit_cells.json
 set modules [dict get [json::json2dict [read [open $build/unit_cells.json]]] modules]
 
-# Kit standard cells of a module and of every module below it, macros aside
-proc standard_cells {module} {
-  global modules
+# Cell areas from the slow Liberty, which holds the same areas as the others
+set cell_area [dict create]
+set liberty [read [open $cell_lib(slow)]]
+foreach {- name area} [regexp -all -inline {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)\s*\{\s*area\s*:\s*([0-9.]+)} $liberty] {
+  dict set cell_area $name $area
+}
+if {[dict size $cell_area] == 0} {
+  error "no cell areas read from $cell_lib(slow)"
+}
+
+# Kit standard cells of a module and of every module below it, macros
+# aside, as a count and an area in um2
+proc standard_cells {module {what count}} {
+  global modules cell_area
   set total 0
   dict for {name cell} [dict get $modules $module cells] {
     set type [dict get $cell type]
     if {[string match sg13g2_* $type]} {
-      incr total
+      if {$what eq "count"} {
+        incr total
+      } elseif {[dict exists $cell_area $type]} {
+        set total [expr {$total + [dict get $cell_area $type]}]
+      } else {
+        error "no area for $type"
+      }
     } elseif {[dict exists $modules $type]} {
-      incr total [standard_cells $type]
+      set total [expr {$total + [standard_cells $type $what]}]
     }
   }
   return $total
 }
 
 set report [open $build/unit_cells.txt w]
-puts $report [format "%-30s %-22s %8s" instance module cells]
+puts $report [format "%-30s %-22s %8s %12s" instance module cells area_um2]
 set units 0
+set unit_area 0.0
 set cells [dict get $modules $design_name cells]
 foreach name [lsort [dict keys $cells]] {
   set type [dict get $cells $name type]
   if {[dict exists $modules $type] && ![string match sg13g2_* $type]} {
     set count [standard_cells $type]
+    set area  [standard_cells $type area]
     incr units $count
-    puts $report [format "%-30s %-22s %8d" $name [lindex [split $type \$] 0] $count]
+    set unit_area [expr {$unit_area + $area}]
+    puts $report [format "%-30s %-22s %8d %12.1f" $name [lindex [split $type \$] 0] $count $area]
   }
 }
 if {$units == 0} {
   error "no unit instances below $design_name, so the hierarchy was not kept"
 }
 set top_cells [expr {[standard_cells $design_name] - $units}]
-puts $report [format "%-30s %-22s %8d" "(top level)" $design_name $top_cells]
-puts $report [format "%-30s %-22s %8d" total "" [standard_cells $design_name]]
+set top_area  [expr {[standard_cells $design_name area] - $unit_area}]
+puts $report [format "%-30s %-22s %8d %12.1f" "(top level)" $design_name $top_cells $top_area]
+puts $report [format "%-30s %-22s %8d %12.1f" total "" [standard_cells $design_name] [standard_cells $design_name area]]
 close $report
 log [read [open $build/unit_cells.txt]]
 file delete $build/unit_cells.json

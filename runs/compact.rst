@@ -1,0 +1,105 @@
+========================
+Release 2.0 floorplan
+========================
+
+1 Runs
+======
+
+Release 2.0 lays out the release 1.1 synthesis in the outline of the
+specification, section 11.2 (``make compact-gds``, ``build/compact``). Each
+trial below changed one thing against the one before and was judged at
+placement, after the clock tree, or at global routing, from the worst paths,
+the overflow, the region densities of ``scripts/region_density.tcl`` and the
+placement picture. Timing is the ``func`` mode at the slow corner with
+ideal clocks at placement and propagated clocks after the tree, on placement
+parasitics, and on global-route estimates at global routing. Hold is that of
+the fast corner, before hold repair at placement. K1 to K3 ran on seven or
+fourteen threads in scratch folders, K4 in ``build/compact``, and K5 and K6
+on seven threads in scratch folders.
+
+=====  ===========================================  ==========  =========  =========  =========  ========  ========================
+Trial  Change                                       Stage       WNS (ns)   TNS (ns)   Hold (ns)  Overflow  Outcome
+=====  ===========================================  ==========  =========  =========  =========  ========  ========================
+K1     first floorplan, target density 0.70         placement   --         --         --         --        diverged (GPL-0999)
+K2     target density 0.66                          placement   --         --         --         --        wire length 3.08 m
+K3     target density 0.62                          placement   -0.060     -0.073     -0.577     --        converged, 1.92 m
+K4     ``u_buf1`` and ``u_buf2`` 3.78 um apart      placement   -0.221     -0.364     -0.580     --        estimator under column
+K4                                                  clock tree  -0.458     -0.543     +0.023     --        insertion 2.739 ns
+K4                                                  global rt.  -0.062     -0.068     -0.080     0         routed as a probe
+K5     area under the column blocked but 420 um     placement   -2.209     -36.968    --         --        ingress east of column
+K6     ingress band 150 um beyond the pins          placement   -0.162     -0.206     -0.566     --        taken
+K6                                                  clock tree  -0.078     -0.097     +0.041     --        insertion 2.613 ns
+K6                                                  global rt.  -0.034     -0.034     +0.050     0         taken
+=====  ===========================================  ==========  =========  =========  =========  ========  ========================
+
+2 Global placement
+==================
+
+With the core at 66%, global placement at a target density of 0.70 (K1)
+diverged and went back to its snapshot at an overflow of 0.164:
+
+.. code-block:: text
+
+   [WARNING GPL-0323] Divergence detected between consecutive iterations
+   [WARNING GPL-0999] Revert to iter:  434 overflow: 0.164 HPWL: 1691190196
+
+At 0.66 (K2) the run ended at a wire length of 2.89 m, half as much again
+as K3's, and legalized at 3.08 m. At release 1.0's 0.62 (K3) it converged at
+iteration 479 with 1.92 m, legalized at 2.15 m. The placed cells take
+750,000 um² of 1,179,000 um² of free area, so the placer works at its own
+timing-driven density (0.65 to 0.68) in every trial, and 0.62 is kept.
+
+3 The area under the column
+===========================
+
+K4 added the space between ``u_buf1`` and ``u_buf2`` (runs/fulldeck.rst) and
+left the area under the column open, as the first plan did. Setup at
+placement fell from -0.060 to -0.221 ns, and the clock tree then read
+-0.458 ns, with its deepest unpadded sink at 2.739 ns against release 1.0's
+2.586 ns:
+
+.. code-block:: text
+
+   2.739 u_motion_estimator.g_lane[0].booth_qi_sum[2]_reg/CLK  (129, 189)
+   2.739 u_motion_estimator.g_lane[0].booth_iq_sum[0]_reg/CLK  (131, 223)
+   2.708 u_cordic.capture_x[16]_reg/CLK  (362, 110)
+
+The placer draws the motion estimator toward the middle of channel C2, whose
+read registers feed it, and the nearest free rows lie under ``u_buf3``. 533
+of the estimator's 1,231 flip-flops and 282 of the CORDIC's 835 came to rest
+under the column, whose read data then climbs over ``u_buf3`` on TopMetal1,
+and whose clock leaves lie 1.1 mm from the clock pin. The estimator's adder
+paths (``sum_real``) and the CORDIC's write into ``u_coef`` (``coef_wr_data``)
+were the worst paths. K4 was routed and signed off as a probe of the rest of
+the flow (section 4).
+
+K5 blocked the area under the column during global placement, but for an
+opening of 420 × 215 um at its east end. The estimator moved east (142 of its
+flip-flops stayed under the column), but the ingress left its band, whose
+6,067 um² of rows were smaller than its 6,200 um² of cells, and its
+registers came to rest east of the column, 0.9 to 1.4 mm from the
+beamformer pins:
+
+.. code-block:: text
+
+   Startpoint: bf_line[0] (input port clocked by clk) -> Endpoint: u_ingress.beat_count[5]_reg   -2.209
+
+K6 widened the ingress band from 50 to 150 um beyond the beamformer pins on
+either side. All 16 ingress flip-flops stay in the west strip, the estimator
+sits at the channels' east mouths, and the tree is as deep as release 1.0's:
+
+========================  ========  ========  ==========
+Figure                    K4        K6        Release 1.0
+========================  ========  ========  ==========
+Under the column          0.602     0.358     0.070
+East region               0.598     0.633     0.554
+Channels C1, C2           0.35      0.35      0.35
+Deepest unpadded sink     2.739 ns  2.613 ns  2.586 ns
+Leaf delay buffers        66        15        39
+Global-route wire length  3.51 m    3.31 m    --
+Metal2 / Metal3 usage     44 / 52%  44 / 48%  34 / 38%
+========================  ========  ========  ==========
+
+The densities are cell area over free rows after placement and repair. The
+east region at 0.633 is the densest, and it routed without overflow at global
+routing. K6's settings are those of ``flow/compact/config.tcl``.

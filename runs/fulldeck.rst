@@ -1,0 +1,61 @@
+==============================
+Release 1.1 on the full deck
+==============================
+
+1 Run
+=====
+
+Releases 1.0 and 1.1 are signed off with the kit's main DRC rules only
+(590 rules in run F7). Release 1.1's GDS of run F7 was run once against the
+main and extra rules together, with ``signoff/lazurite_eco_fulldeck.toml``
+(release 1.1's files and macros, ``decks.extra_rules = true``) and
+``signoff/lazurite_eco.toml`` left as it is:
+
+.. code-block:: text
+
+   make eco-fulldeck
+   signoff run signoff/lazurite_eco_fulldeck.toml -j 14 --only drc --out build/signoff/eco_fulldeck
+
+Run X1 took 1,502 s and ran 862 rules:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1502 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+2 Markers
+=========
+
+Sign-off counts no marker inside a kit macro's outline. The kit's decks
+still write every marker into the run's reports (``drc/*.lyrdb``), and
+``scripts/drc_markers.py`` reads all of them. The extra rules added no marker.
+The main rules' back-end and n-well reports hold 1,546, every one of them on
+the edge where ``u_buf1`` and ``u_buf2`` abut at y = 842.04 um:
+
+.. code-block:: text
+
+   9 reports, 1546 markers
+   FAIL  M2.b  1288 markers, u_buf1+u_buf2
+   FAIL  NW.b1  258 markers, u_buf1+u_buf2
+
+=========  =======  =======================================================  ==============
+Rule       Markers  Place                                                    Report
+=========  =======  =======================================================  ==============
+M2.b       1,288    Metal2 of the two macros 0.05 um apart across the edge   ``back.lyrdb``
+                    (0.21 um minimum)
+NW.b1      258      n-wells of the two macros merged across the edge, with   ``wells.lyrdb``
+                    1.66 um of p-well between wells of different nets
+                    (1.8 um minimum)
+=========  =======  =======================================================  ==============
+
+Both macros reach their outlines with these layers, so the markers come from
+placing them back to back, which release 1.0's floorplan does (specification,
+section 8.2). The ECO stage made none of them. Run F7's reports of release
+1.0 and of release 1.1, made with the main rules, hold the same 1,288 and
+258 markers, so both releases carry them. They are listed as open for both
+in the README and in ``signoff/pending``.
+
+Release 2.0 places ``u_buf1`` and ``u_buf2`` one row (3.78 um) apart
+(specification, section 11.3), and ``make drc-markers`` fails its sign-off run
+on any marker, inside the macros too.

@@ -1,0 +1,99 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_pin_order.py  Release 2.0's pins against release 1.1's
+# =============================================================================
+"""Hold a layout's pins to release 1.1's edges and order.
+
+python3 scripts/check_pin_order.py --release R.txt --plan P.txt --layout L.txt [--fault swap]
+
+Each file is a list that scripts/pin_order.tcl wrote: R from release 1.1's
+routed database, P the plan that the floorplan read (committed), L from the
+layout under check. The check passes when the plan equals R pin for pin,
+when L holds the same pins as R, each on the same edge and layer, and when
+the order along every edge is the same. With --fault swap the first two
+west pins of L change places, so the check must fail.
+"""
+
+import argparse
+import sys
+
+EDGES = ("west", "south", "east", "north")
+
+
+def read(path):
+    """Pins in file order, as (name, edge, layer, x, y)."""
+    pins = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 5:
+                sys.exit(f"FAIL  {path}:{number}: unparsed line: {line.rstrip()}")
+            name, edge, layer, x, y = fields
+            if edge not in EDGES:
+                sys.exit(f"FAIL  {path}:{number}: unknown edge {edge}")
+            pins.append((name, edge, layer, float(x), float(y)))
+    if not pins:
+        sys.exit(f"FAIL  {path}: no pins")
+    return pins
+
+
+def order(pins, edge):
+    return [pin[0] for pin in pins if pin[1] == edge]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--plan", required=True)
+    parser.add_argument("--layout", required=True)
+    parser.add_argument("--fault", choices=["swap"])
+    args = parser.parse_args()
+
+    release = read(args.release)
+    plan = read(args.plan)
+    layout = read(args.layout)
+    if args.fault == "swap":
+        west = [i for i, pin in enumerate(layout) if pin[1] == "west"]
+        first, second = west[0], west[1]
+        layout[first], layout[second] = layout[second], layout[first]
+
+    results = []
+
+    def target(name, passed, text):
+        results.append(passed)
+        print(f"{'PASS' if passed else 'FAIL'}  {name}  {text}")
+
+    differing = [a[0] for a, b in zip(release, plan) if a[:3] != b[:3] or abs(a[3] - b[3]) > 1e-3 or abs(a[4] - b[4]) > 1e-3]
+    target("plan", len(release) == len(plan) and not differing,
+           f"{len(plan)} planned pins, {len(release)} in release 1.1, {len(differing)} differ")
+
+    release_pins = {pin[0]: pin for pin in release}
+    layout_pins = {pin[0]: pin for pin in layout}
+    missing = sorted(set(release_pins) - set(layout_pins))
+    extra = sorted(set(layout_pins) - set(release_pins))
+    target("pins", not missing and not extra,
+           f"{len(layout_pins)} pins; missing {missing[:5]}, extra {extra[:5]}")
+
+    moved = sorted(name for name in set(release_pins) & set(layout_pins)
+                   if release_pins[name][1:3] != layout_pins[name][1:3])
+    target("edges", not moved, f"{len(moved)} pins on another edge or layer {moved[:5]}")
+
+    for edge in EDGES:
+        before = order(release, edge)
+        after = order(layout, edge)
+        first = next((i for i, (a, b) in enumerate(zip(before, after)) if a != b), None)
+        same = before == after
+        text = f"{len(after)} pins in release 1.1's order" if same else \
+            f"{len(before)} pins in release 1.1, {len(after)} here, first difference at place {first}: " \
+            f"{before[first] if first is not None else '-'} against {after[first] if first is not None else '-'}"
+        target(f"order_{edge}", same, text)
+
+    verdict = all(results)
+    print("PIN ORDER PASS" if verdict else "PIN ORDER FAIL")
+    return 0 if verdict else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
