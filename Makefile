@@ -27,7 +27,7 @@ CONFIG := flow/config.tcl $(if $(VARIANT),$(sort $(wildcard flow/$(VARIANT)/*)))
 SDC    := constraints/func.sdc
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: drc-markers drc-markers-fault compact-picture region-density compact-check-floorplan compact-early compact-signoff-run compact-own-checks compact-release compact-views \
+.PHONY: pin-plan drc-markers drc-markers-fault compact-picture region-density compact-check-floorplan compact-early compact-signoff-run compact-own-checks compact-release compact-views \
   compact-signoff $(addprefix compact-,$(COMPACT_STAGES)) signoff-releases eco-fulldeck pin-order pin-order-fault eco-picture eco-signoff-run eco-own-checks eco-release eco-design eco-source eco-synth eco-patch eco-route eco-final eco-gds sram-access sram-access-fault views views-check views-fault all synth floorplan pdn scan place cts groute droute eco final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff picture vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
 
 all: gds
@@ -467,6 +467,12 @@ ifneq ($(VARIANT),compact)
 
 $(addprefix compact-,$(COMPACT_STAGES)): compact-%: $(ECO)/synth.v
 	$(COMPACT_MAKE) $*
+
+# The pin plan that the derivative's floorplan reads, written from the
+# release 1.1 database and committed; make pin-order holds it to that
+# database on every sign-off
+pin-plan: $(ECO)/final.odb
+	DATABASE=$(ECO)/final.odb OUT=flow/compact/pins_release_1p1.txt openroad -exit -no_init scripts/pin_order.tcl
 
 compact-check-floorplan: $(ECO)/synth.v
 	$(COMPACT_MAKE) check-floorplan check-floorplan-fault

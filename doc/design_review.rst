@@ -13,8 +13,12 @@ Row T1 comes from sign-off timing of the routed layout. Rows U1 to U9 come
 from the review of the release 1.1 change (SATCNT), in which concrete cases
 were worked through the interface specification, section 8, the
 specification, section 10, and the RTL patch, and from writing the release
-1.1 testbench against those sections. Bench runs are named by their
-``+test=`` argument.
+1.1 testbench against those sections. Rows W1 to W11 come from the review
+of the release 2.0 plan (specification, section 11), in which each region's
+density, the pins per edge, the SRAM read paths and the combiner's operand
+paths at the new distances, the clock tree and the IR drop were worked
+through the plan and the first trial layout (K4), and from the full-deck DRC
+run of release 1.1 (X1). Bench runs are named by their ``+test=`` argument.
 
 +------+------------------------------------------+----------+----------------------------------------+--------------------------------+
 | ID   | Failing case                             | Severity | Fix                                    | Covered by                     |
@@ -152,6 +156,67 @@ specification, section 10, and the RTL patch, and from writing the release
 | U9   | ``hresetn`` during a clearing write said | low      | Where it takes effect, it acts in its  | bench run test=satcnt          |
 |      | "once or not at all" but gave no cycle   |          | access cycle like any write.           | (``hresetn`` across a clearing |
 |      | for the case where it takes effect.      |          |                                        | write)                         |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W1   | The clock tree was said to be shorter    | high     | The area under the column is blocked   | ``make clock-tree`` on the     |
+|      | than release 1.0's. Its farthest sink    |          | during global placement but for 420 um | routed release 2.0 database at |
+|      | lies 2,110 um from ``clk`` (release 1.0: |          | at its east end (trial K6): 2.613 ns   | every corner                   |
+|      | 2,315 um), and with the estimator under  |          | at the tree, against 2.586 ns for      |                                |
+|      | the column the tree reached 2.739 ns     |          | release 1.0.                           |                                |
+|      | insertion and 0.589 ns skew at slow on   |          |                                        |                                |
+|      | placement parasitics (trial K4).         |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W2   | Left open, the area under the column     | high     | As W1. Of the estimator's 1,231        | runs/compact.rst (K4 to K6),   |
+|      | took 533 of the estimator's 1,231        |          | flip-flops 142 stay under the column,  | sign-off ``slack`` of release  |
+|      | flip-flops, whose adder paths then span  |          | and setup at the tree is -0.078 ns     | 2.0                            |
+|      | 1 mm: -0.458 ns at the tree (K4).        |          | (K6).                                  |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W3   | The ingress band (50 um beyond the pins) | medium   | The band reaches 150 um beyond the     | ``make region-density`` (all   |
+|      | has 6,067 um² of rows for 6,200 um² of   |          | pins: 14,300 um² of rows. All 16       | 16 ingress flip-flops in the   |
+|      | ingress cells, so 27 of the 64           |          | ingress flip-flops stay in the strip   | west strip), sign-off input    |
+|      | ``in_data`` registers came to rest east  |          | (K6).                                  | budgets                        |
+|      | of the column, 0.9 to 1.4 mm from their  |          |                                        |                                |
+|      | pins; with the south blocked (K5) the    |          |                                        |                                |
+|      | ``bf_line`` paths failed by 2.2 ns.      |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W4   | The arrangement table took the units'    | medium   | Specification 11.3 uses 623,000 um²    | ``make region-density`` on the |
+|      | own synthesis area (561,195 um²) as the  |          | and gives 0.84 for release 1.0's       | placed release 2.0 database    |
+|      | scan-netlist area, so its densities read |          | arrangement and 0.68 for release 2.0's |                                |
+|      | 0.75 and 0.57 for 0.84 and 0.68.         |          | once routed.                           |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W5   | Channel track use was given as 40%, but  | medium   | Specification 11.5 gives 71%.          | global routing of K4 and K6, 0 |
+|      | 268 nets on 378 tracks is 71%.           |          |                                        | overflow                       |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W6   | The distances of 11.9 were guesses: read | medium   | Specification 11.9 gives the measured  | sign-off ``slack`` of release  |
+|      | registers' loads reach 1,000 um, the     |          | distances and slacks. The CORDIC path  | 2.0 at slow                    |
+|      | ingress lies 1,400 um from the lane, and |          | is -0.044 ns at placement in K6 and    |                                |
+|      | the CORDIC's write into ``u_coef`` is a  |          | closed by repair.                      |                                |
+|      | 30-level path over 1,470 um, -0.137 ns   |          |                                        |                                |
+|      | at placement (K4).                       |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W7   | Seven AHB pins landed east of the        | low      | The mapping takes the column's edge    | ``make pin-order``, which      |
+|      | column, because the pin mapping used a   |          | from the macro's width and pulls pins  | holds order, edge and layer    |
+|      | column edge 0.9 um short of the layout's |          | back into their segment: the last AHB  |                                |
+|      | and pushed a compressed cluster past it. |          | pin lies at 862.56 um, the column ends |                                |
+|      |                                          |          | at 863.14 um.                          |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W8   | The area under the column was given as   | low      | Specification 11.3 and 11.4 give the   | ``make region-density``        |
+|      | 842 × 215 um = 166,000 um² (181,030),    |          | rows that the floorplan makes.         |                                |
+|      | and the 48 um strip has 38.4 um of rows. |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W9   | The grid was said to have 36 stripe      | low      | Specification 11.7 gives 35 and 35.    | sign-off ``ir`` of release 2.0 |
+|      | pairs against 39; it has 35 VDD and 35   |          |                                        |                                |
+|      | VSS stripes against 38 and 39.           |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W10  | The plan cited records not yet written,  | low      | runs/compact.rst and runs/fulldeck.rst | --                             |
+|      | and gave release 1.1's routed area as    |          | hold the trials and the full-deck run, |                                |
+|      | release 1.0's.                           |          | and 11.3 gives 789,476 um².            |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| W11  | ``u_buf1`` and ``u_buf2`` abut back to   | high     | Release 2.0 places them one row apart. | ``make drc-markers`` on        |
+|      | back. Their Metal2 lies 0.05 um apart    |          | Releases 1.0 and 1.1 keep the markers, | release 2.0's sign-off DRC,    |
+|      | and their n-wells merge, so the kit's    |          | listed in the README and in            | the floorplan check's          |
+|      | decks report 1,288 M2.b and 258 NW.b1    |          | ``signoff/pending``.                   | ``column_gap``                 |
+|      | markers, which sign-off's drc does not   |          |                                        |                                |
+|      | count inside the macros (X1).            |          |                                        |                                |
 +------+------------------------------------------+----------+----------------------------------------+--------------------------------+
 
 2 Results from the routed layout

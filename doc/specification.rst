@@ -977,42 +977,43 @@ and the die 17.8% less.
 11.3 Arrangement
 ----------------
 
-Release 1.0's arrangement was checked against the smaller core first. Its
-column keeps the same height, 4 × 191.34 + 2 × 79.38 = 924.1 um, so it
-leaves 215 um of the 1,149 um core height below it instead of 339 um. With a
-150 um ingress strip the east region would be 1,753.9 - 150.2 - 784 - 10 =
-810 um wide. The table compares the areas that each arrangement leaves for
-the east units (estimator, CORDIC, lane, solver, egress and the coefficient
-memory's registers), whose scan-netlist cells take about 560,000 um², and
-about 650,000 um² once the clock tree and repair add their usual 15 to 20%
-(release 1.0: 682,154 um² at the floorplan, 791,987 um² routed).
+Release 1.0's arrangement was checked against the smaller core first. The
+east units (estimator, CORDIC, lane, solver, egress and the coefficient
+memory's registers) take 561,195 um² as ``scripts/unit_cells.tcl`` maps them
+on the release 1.1 RTL, 623,000 um² scaled to the flat scan netlist (section
+11.4), and about 730,000 um² once routed, since release 1.0 grew by 16% from
+its floorplan (682,154 um²) to its routed layout (789,476 um²). The column
+keeps its height, 4 × 191.34 + 2 × 79.38 = 924.1 um, so it leaves 215 um of
+the 1,149 um core height below it instead of 339 um. With release 1.0's
+150 um ingress strip the east region would be 1,753.9 - 150.2 - 784.5 - 10 =
+809 um wide. The table compares the two arrangements.
 
-=========================================  ==============  ===============  ===========
-Arrangement                                East region     Under the        East units
-                                           (free rows)     column, used     once routed
-=========================================  ==============  ===============  ===========
-Release 1.0: 150 um strip, area under the  870,000 um²     bus corner only  0.75
-column kept for the bus corner
-Release 2.0: 48 um strip, area under the   982,000 um²     166,000 um²      0.57
-column open to logic
-=========================================  ==============  ===============  ===========
+=========================================  ==============  ==============  ===========
+Arrangement                                East region     Under the       East units
+                                           (free rows)     column, open    once routed
+=========================================  ==============  ==============  ===========
+Release 1.0: 150 um strip, bus corner      870,000 um²     30,000 um²      0.84
+only under the column
+Release 2.0: 48 um strip, 420 um under     989,000 um²     87,000 um²      0.68
+the column open
+=========================================  ==============  ==============  ===========
 
-Release 1.0's arrangement would pack the east units at about 75% of their
-rows once routed, with the west strip and the area under the column nearly
-empty, while release 1.0's own east region held 55% after placement. It is
-not kept. Release 2.0 keeps the column, its orientations and its channels,
-which the line buffer's read paths rely on, and changes two things:
+Release 1.0's arrangement would pack the east units at 84% of their rows
+once routed, while release 1.0's own east region held 55% after placement.
+It is not kept. Release 2.0 keeps the column, its
+orientations and its channels, which the line buffer's read paths rely on,
+and changes three things:
 
-- The ingress strip narrows from 150 um to 48 um (100 sites). The ingress
-  takes about 6,200 um², and the strip's rows beside the beamformer pins
-  (the ingress band, 50 um beyond the pins on either side) hold it at about
-  a fifth of their area. The rest of the strip stays blocked during global
-  placement, as in release 1.0, and carries the beamformer and write-data
-  wires north to channel C1.
-- The area under the column (842 × 215 um, 166,000 um² of rows) is no longer
-  blocked, so that the CORDIC and the bus interface can use it. It joins the
-  east region along its whole east edge, so no path from it crosses the
-  column.
+- The ingress strip narrows from 150 um to 48 um (100 sites, of which the
+  halo leaves 38.4 um of rows). The strip's rows within 150 um of the
+  beamformer pins on either side (the ingress band, 14,300 um² of rows) hold
+  the ingress's 6,200 um² at 0.43. Outside the band the strip stays blocked
+  during global placement and carries the write data north to channel C1.
+- The east 420 um of the area under the column (87,000 um² of rows) is open
+  during global placement for the CORDIC and the bus interface, below the
+  AHB pins. The west part stays blocked, as the whole area is in release
+  1.0, because the placer otherwise draws the motion estimator toward the
+  middle of channel C2 and under ``u_buf3`` (runs/compact.rst, trial K4).
 - ``u_buf1`` and ``u_buf2``, which release 1.0 places back to back, stand one
   row (3.78 um) apart. Where they abut, their Metal2 lies 0.05 um apart and
   their n-wells merge, which breaks M2.b and NW.b1 of the kit's rules inside
@@ -1023,45 +1024,46 @@ which the line buffer's read paths rely on, and changes two things:
 ------------
 
 The data still flows from west to east. Beamformer samples enter the ingress
-beside channel C2 on the west edge, are written into the line buffer through
-both channels, and leave the channels' east mouths as read data for the
-motion estimator and the lane. The estimator's correlations go to the
-CORDIC, whose rotated coefficients go into ``u_coef`` through its write
-buffer, and the lane reads them back from ``u_coef``'s holding register. The
-lane's products go to the solver, and the egress drives the uplink pins on
-the east edge. The regions follow that flow:
+in the west strip, are written into the line buffer through both channels,
+and leave the channels' east mouths as read data for the motion estimator and
+the lane. The estimator's correlations go to the CORDIC, whose rotated
+coefficients go into ``u_coef`` through its write buffer on the north edge,
+and the lane reads them back from ``u_coef``'s holding register. The lane's
+products go to the solver, and the egress drives the uplink pins on the east
+edge. The table gives each region with the cells planned for it.
 
-===========================  ==============================  ============================  ===========  ==========  =======
-Region                       Extent (die, um)                Holds                         Rows (um²)   Cells       Density
-                                                                                                        (um², scan
-                                                                                                        netlist)
-===========================  ==============================  ============================  ===========  ==========  =======
-West strip                   x 30.2–68.2, y 30.2–1,179.4     ingress in its band beside    47,300       6,200       0.13
-                                                             the beamformer pins
-Channels C1 and C2           x 78.2–862.2, 79.4 um each      read registers, pin buffers,  86,000       36,000      0.42
-                                                             bank mux, hold buffers
-Under the column             x 30.2–862.2, y 30.2–245.2      CORDIC, bus corner (bridge,   166,000      101,000     0.61
-                                                             register file, reset
-                                                             synchronizers) under the AHB
-                                                             pins
-East, north band             beside and under ``u_coef``     lane, coefficient registers   } 989,000    } 539,000   } 0.55
-East, middle                 the channels' east mouths       motion estimator, solver
-                             eastwards
-East, east edge              beside the uplink pins          egress
-===========================  ==============================  ============================  ===========  ==========  =======
+================================  ===========================  ==============================  ===========  ==========  =======
+Region                            Extent (die, um)             Holds                           Rows (um²)   Cells       Density
+                                                                                                            (um², scan
+                                                                                                            netlist)
+================================  ===========================  ==============================  ===========  ==========  =======
+Ingress band                      x 30.2–68.7, y 363.7–721.6   ingress                         14,300       6,200       0.43
+Channels C1 and C2                x 78.7–863.1, 79.4 um each   read registers, pin buffers,    86,000       36,000      0.42
+                                                               bank mux, hold buffers
+Under the column, east 420 um     x 443.1–863.1, y 30.2–241.5  CORDIC and bus corner (bridge,  87,000       101,000     --
+                                                               register file, reset
+                                                               synchronizers)
+East region                       x 873.1–1,784.2              lane and coefficient registers  989,000      539,000     --
+                                                               under ``u_coef``, estimator at
+                                                               the channels' mouths, solver,
+                                                               egress on the east edge
+Both together                                                                                  1,076,000    640,000     0.59
+================================  ===========================  ==============================  ===========  ==========  =======
 
 The cell areas come from ``scripts/unit_cells.tcl`` on the release 1.1 RTL,
 which maps each unit on its own (609,980 um² in all; lane 169,381, solver
 158,596, estimator 102,391, CORDIC 75,865, egress 46,667, line buffer
 27,469, register file 8,777, coefficient memory 8,295, AHB bridge 5,904,
 ingress 5,585 um²), scaled by 1.11 to the flat scan netlist's 677,167 um².
-The whole core's rows are then filled to 53% at the scan netlist and to
-about 62% once routed. The regions are guides for global placement, not
-fences: only the west strip outside the ingress band and the middle rows of
-each channel are blocked, and only during global placement, as in release
-1.0. ``scripts/region_density.tcl`` gives each region's measured cell area
-and density after placement, with each unit's flip-flops counted by name
-(runs/compact.rst).
+The CORDIC and the bus corner need more than the opening under the column,
+so part of the CORDIC joins the east region, and the two are planned as one
+area at 0.59, about 0.69 once routed. The regions are guides for global
+placement, not fences. Only the strip outside the ingress band, the west part
+of the area under the column and the middle rows of each channel are
+blocked, and only during global placement, as in release 1.0, so that repair
+and the clock tree can still place buffers there. ``make region-density``
+gives each region's measured cell area and density after placement, with
+each unit's flip-flops counted by name (runs/compact.rst).
 
 11.5 Routing through the channels and across the column
 -------------------------------------------------------
@@ -1075,15 +1077,15 @@ pin buffers sit under the pins, so the wires that run along a channel are the
 pair's read data leaving at the east mouth (64 bits after the bank mux, and
 the 64 read-register outputs that the estimator and lane take directly)
 and the write data, mask and address arriving from the west strip (about 140
-nets). The channel's 79.4 um holds 189 Metal3 and 189 Metal5 horizontal
-tracks at 0.42 um, so about 300 nets use about 40% of them, as in release
-1.0, whose channels are the same.
+nets). The channel holds 189 Metal3 and 189 Metal5 horizontal tracks at
+0.42 um, so these 268 nets take about 71% of them, as in release 1.0, whose
+channels are the same. Global routing of trials K4 and K6 had no overflow.
 
-Across the column the only nets are those between the west strip and the
-east region: the pulse-3 samples and the ingress controls (about 70 nets)
-run through channel C2 to the lane and the estimator, and a few clock and
-reset nets cross on TopMetal1. The west strip's 48 um carries the write data
-for C1 north over 460 um on Metal2 and Metal4 (100 tracks each).
+Across the column the nets between the west strip and the east region, the
+pulse-3 samples and the ingress controls (about 70 nets), run through channel
+C2 to the lane and the estimator, and a few clock and reset nets cross on
+TopMetal1. The west strip carries the write data for C1 north over 460 um on
+Metal2 and Metal4, whose 80 tracks each over the strip's rows take it.
 
 11.6 Pins
 ---------
@@ -1096,55 +1098,65 @@ wrote it from the release 1.1 database, and ``flow/compact/pins.tcl`` maps
 each place onto the new die:
 
 - West and east pins keep their distance from the north edge, since the
-  column hangs from it: the beamformer pins stay beside channel C2 and the
-  uplink pins at the same height on the east edge.
+  column hangs from it. The beamformer pins stay where release 1.1 has them
+  against the column, at y 513.7 to 571.6 um beside ``u_buf2`` just above
+  channel C2, and the uplink pins at the same height on the east edge.
 - South pins are mapped piece by piece between the core's west edge, the
   column's east edge and the die's east edge, so the AHB pins stay under the
-  column and ``clk`` and the scan pins east of it. ``clk`` lies at 1,226.4 um,
+  column and ``clk`` and the scan pins east of it. ``clk`` lies at 1,225.9 um,
   below the register population.
 
-Each place is then put on its layer's tracks, at least two tracks apart.
-``make pin-order`` holds the routed release 2.0 database to release 1.1's
-database: the same pins on the same edges and layers, in the same order.
+Each place is then put on its layer's tracks, at least two tracks apart, and
+a pin that this pushes past the end of its segment is pulled back with its
+neighbours. ``make pin-order`` holds the routed release 2.0 database to
+release 1.1's database: the same pins on the same edges and layers, in the
+same order.
 
 11.7 Power grid
 ---------------
 
 The grid is release 1.0's: Metal1 rails, Metal5 straps across each macro's
 Metal4 supply pins, and TopMetal1 stripes of 4 um at a 50.4 um pitch that
-carry the supply pins. The narrower die has 36 stripe pairs instead of 39,
-each 9% shorter, and carries the same power at 22% more current per unit of
-area. Release 1.0 measured 0.049% static IR drop, so release 2.0 is expected
-at about 0.06%, far inside the 3% limit.
+carry the supply pins. The narrower die has 35 VDD and 35 VSS stripes
+instead of 38 and 39, each 9% shorter, and carries the same power at 23% more
+current per unit of area. Release 1.0 measured 0.049% static IR drop, so
+release 2.0 is expected at about 0.06%, far inside the 3% limit.
 
 11.8 Clock tree
 ---------------
 
 The tree is built as in section 8.4, from the root at ``clk`` on the south
-edge. The farthest sink, under ``u_coef`` in the north-east corner, lies
-about 1,700 um of Manhattan distance from the root, against about 2,500 um
-in release 1.0, so the tree needs fewer of its 300 um stages. Both gate
-levels keep their 0.4 ns each at the slow corner. The macros and small
-gated nets are padded to the same floor of 2.15 ns at the slow corner, and
-the padding trim then removes what arrives after the deepest unpadded sink,
-so the tree should leave placement below release 1.0's 2.5 ns insertion and
-0.5 ns skew at the slow corner, inside the budget of 2.7 ns and 0.6 ns at
-every corner.
+edge. Its farthest sink is a read register at the west end of channel C1,
+2,110 um of Manhattan distance from the root, against 2,315 um in release
+1.0, so the tree is hardly shorter, and its insertion delay is set by the
+placement of the units rather than by the die. Both gate levels keep their
+0.4 ns each at the slow corner. The macros and small gated nets are padded
+to the same floor of 2.15 ns at the slow corner, and the padding trim then
+removes what arrives after the deepest unpadded sink. Release 1.0 left the
+tree at 2.586 ns for its deepest unpadded sink on placement parasitics and
+measured 2.511 ns insertion and 0.504 ns skew once routed, so release 2.0's
+tree must leave placement at about 2.6 ns to stay inside 2.7 ns and 0.6 ns.
+With the estimator under the column (trial K4) it left at 2.739 ns, and with
+the estimator at the channels' mouths (K6) at 2.613 ns.
 
 11.9 Paths at the new distances
 -------------------------------
 
 - The SRAM read paths end at the read registers beside the pins, which the
   floorplan places as in release 1.0, so their 1.2 ns budget (section 9) is
-  unchanged. The bank mux and the estimator's and lane's operand registers
-  sit at the channels' east mouths, within about 300 um of them.
+  unchanged: 1.39 to 1.40 ns of slack in trial K4 for all four 512×64 macros
+  and 2.7 ns for ``u_coef``.
+- The read registers' loads, the estimator's and lane's operand registers,
+  lie at the channels' east mouths, on average within 240 um of them, and
+  the farthest about 1,000 um away (trial K4).
 - The combiner's operands come from the line buffer (the channels' east
-  mouths), from the ingress (through C2, about 800 um) and from ``u_coef``'s
-  holding register on the north edge. The lane sits between them, about
-  500 um from the farthest, as in release 1.0.
-- The CORDIC's write into ``u_coef`` runs from the area under the column to
-  the coefficient write buffer on the north edge, about 1,000 um of wire,
-  once per segment and from a register.
+  mouths), from the ingress (through C2, about 1,400 um) and from
+  ``u_coef``'s holding register on the north edge, which reaches the lane
+  with 6.9 ns of slack (K4).
+- The CORDIC's gain correction into the coefficient write register runs
+  about 30 gate levels from the area under the column to ``u_coef``'s pins
+  on the north edge, about 1,450 um of wire. It is the worst path of the
+  CORDIC: -0.044 ns at placement in trial K6, closed by repair.
 
 11.10 Full DRC deck
 -------------------
