@@ -131,12 +131,15 @@ clock_tree_synthesis \
   -apply_ndr none
 repair_clock_nets
 
-# With 300 um between buffers a subtree root can drive 16 branches, twice
-# IHP's fanout limit, so such a buffer gets a twin for the half of its loads
-# that lies farther along the longer side of their spread
-set split 0
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
+# With 300 um between buffers a subtree root can drive 16 branches or more,
+# beyond IHP's fanout limit, so such a buffer gets a twin for the half of its
+# loads that lies farther along the longer side of their spread, and both
+# halves are split again while they hold more than eight
+set split   0
+set drivers [lmap inst [$block getInsts] { expr {[string match clkbuf_* [$inst getName]] ? $inst : [continue]} }]
+while {[llength $drivers]} {
+  set inst    [lindex $drivers 0]
+  set drivers [lrange $drivers 1 end]
   set net   [[$inst findITerm X] getNet]
   set loads [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
   if {[llength $loads] <= 8} continue
@@ -147,9 +150,14 @@ foreach inst [$block getInsts] {
   set far    [lrange $placed [expr {[llength $placed] / 2}] end]
   set x      [expr {int([tcl::mathop::+ {*}[lmap entry $far { lindex $entry 0 }]] / [llength $far])}]
   set y      [expr {int([tcl::mathop::+ {*}[lmap entry $far { lindex $entry 1 }]] / [llength $far])}]
-  set twin   [insert_driver $net [lmap entry $far { lindex $entry 2 }] [$inst getMaster] [$inst getName]_twin $x $y]
+  set name   [$inst getName]_twin
+  for {set copy 2} {[$block findInst $name] ne "NULL"} {incr copy} {
+    set name [$inst getName]_twin$copy
+  }
+  set twin   [insert_driver $net [lmap entry $far { lindex $entry 2 }] [$inst getMaster] $name $x $y]
   [$twin findITerm A] disconnect
   [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  lappend drivers $inst $twin
   incr split
 }
 puts "Clock buffers split: $split"

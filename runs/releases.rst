@@ -1,0 +1,94 @@
+========
+Releases
+========
+
+1 Release 1.0
+=============
+
+Release 1.0 is the design and flow of commit ``dd80634``, which run F6
+built. Run F6 was one ``make -k signoff RECORD=--record`` in a fresh clone
+with an empty build folder, on 14 threads. It ended ``SIGNOFF PASS`` in the
+``func`` and ``shift`` modes at the slow, typical and fast corners with
+nothing pending, every own check passed with its fault case, and
+``signoff run --release`` on the same build ended ``SIGNOFF PASS`` (30
+checks passed). Run F7 rebuilt release 1.0 from an empty build folder at
+``44e195f`` and gave the same verdict and the same figures (runs/signoff.rst).
+The RTL was frozen at ``be1146c`` and changed after the freeze for the
+reasons given in the specification, section 1. The outline is frozen in the
+specification, section 8.1.
+
+2 Release 1.1
+=============
+
+Release 1.1 is the design and flow of commit ``44e195f``, which run F7
+built. It adds the SATCNT register (offset 0x014), the count of output
+samples whose rounded sum was saturated, and sets the ID register's RELEASE
+field to 0x02 (interface specification, section 8; specification, section
+10). Nothing changes at the ports, and the latency and rate are those of
+release 1.0. The ECO starts from the routed release 1.0 database and
+sign-off's extraction of it, copies the changed registers' cones from the
+synthesis of the changed RTL, removes the cells that no longer drive
+anything, places only the new cells with every released cell held, puts the
+new flip-flops into the scan chains and onto leaves of the existing clock
+trees, and routes the changed nets again (runs/eco.rst).
+
+Release 1.1 is **signed off**. Run F7 was one ``make -k signoff
+RECORD=--record`` in a fresh clone at commit ``44e195f`` with an empty build
+folder, on 14 threads, in 76 minutes. It rebuilt release 1.0 and signed it
+off, built the ECO on that database, signed it off with its own
+configuration ``signoff/lazurite_eco.toml`` (``SIGNOFF PASS lazurite_eco: 30
+passed``, in ``func`` and ``shift`` at every corner, with nothing pending),
+and ran every own check on both layouts with its fault case. ``make
+eco-release`` on the same build then ended ``SIGNOFF PASS lazurite_eco: 31
+passed``. The commits after ``44e195f`` change records and documents only, and CI
+(``.ci/run``) passed on them in a fresh clone with an empty HOME (333 s at
+``93da35e``).
+
+Closed:
+
+* Sign-off: ``SIGNOFF PASS`` of both configurations in run F7,
+  ``signoff/lazurite.toml`` (release 1.0) and ``signoff/lazurite_eco.toml``
+  (release 1.1), in the ``func`` and ``shift`` modes at the slow, typical and
+  fast corners, with an empty ``signoff/pending``.
+* Own checks of F7 on both layouts, each seen to fail on its fault case:
+  scan shift through all eight chains, the four-state reset check, the
+  outline, the clock tree at every corner, the power ratios and the hand-off
+  views; the SRAM port check on the release 1.0 RTL.
+* The ECO (runs/eco.rst): the patch from the two synthesized netlists, the
+  ``[frozen]`` table against the release 1.0 database (ports, pins, pin
+  order, outline, placement and clock tree, with the 109 removed cells and
+  the 17 added flip-flops listed by name), and goals on the cells added,
+  removed and moved and the nets rerouted, derived before the run in the
+  specification, section 10.4.
+* The hand-off views' SDC files stand alone, one per mode and corner, and
+  ``make views-check`` fails on one that sources another file.
+* Specification (sections 1 to 10), interface specification (sections 1 to
+  8), design review (rows R1 to U9, with the measured rows of section 2 from
+  F6 and F7) and integration datasheet in ``doc/``; bit-exact reference model
+  in ``model/``.
+* Testbench of eleven runs for release 1.0 and twelve for release 1.1 (the
+  run ``satcnt``), passing on the RTL and on the synthesized and final
+  netlists.
+
+Open:
+
+* Mutant 98 (``u_buf1`` read enable during pulse-1 writes) still survives
+  sign-off's ``mutants`` check in both releases, because the bench cannot look
+  inside the design and the extra read reaches no output. ``make sram-access``
+  checks the SRAM port usage on the release 1.0 RTL and fails on the RTL with
+  that mutant. It is not run on the release 1.1 RTL, whose line buffer is
+  unchanged.
+* The release 1.1 bench runs at ``LANES`` = 1 only, so two saturated samples
+  in one cycle (``LANES`` = 2) are not covered by a test.
+* No metal or active density fill is drawn and the kit's density rules are
+  not run on the block, and the kit's extra DRC rules are left out, as the
+  release run leaves them out at this size. Both belong to the chip.
+* 40,278 (release 1.0) and 40,378 (release 1.1) synthesized cells against the
+  requirements' estimate of about 33,000 (specification, section 3.1).
+  Nothing was cut.
+* Sign-off's power check counts the SRAMs at 2.6 mW from ``report_power``;
+  ``make power-ratios`` estimates them at about 8 mW from access counts
+  (doc/integration.rst, section 8).
+* The ECO selects the endpoints to patch by random simulation of both
+  netlists, which proves nothing by itself; sign-off's ``equiv`` proves the
+  patched netlist against the synthesis of release 1.1.
