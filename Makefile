@@ -494,15 +494,18 @@ compact-views: compact-gds
 
 compact-signoff: compact-signoff-run compact-own-checks
 
-# All three releases: 1.0 and 1.1 in one make, release 2.0 in another beside
-# it once the release 1.1 synthesis that both read is there. Both run to
-# their end, and either failing fails the target.
+# All three releases: 1.0 and 1.1 in one make, release 2.0's flow and
+# sign-off in another beside it once the release 1.1 synthesis that both
+# read is there. Release 2.0's own checks come last, since its pin check
+# reads the release 1.1 database. Each part runs to its end, and any
+# failure fails the target.
 signoff: $(ECO)/synth.v
 	@$(MAKE) signoff-releases & releases=$$!; \
-	$(MAKE) compact-signoff; compact=$$?; \
+	$(MAKE) compact-signoff-run; compact=$$?; \
 	wait $$releases; releases=$$?; \
-	echo "releases 1.0 and 1.1: exit $$releases, release 2.0: exit $$compact"; \
-	test $$releases -eq 0 -a $$compact -eq 0
+	$(MAKE) compact-own-checks; checks=$$?; \
+	echo "releases 1.0 and 1.1: exit $$releases, release 2.0 sign-off: exit $$compact, own checks: exit $$checks"; \
+	test $$releases -eq 0 -a $$compact -eq 0 -a $$checks -eq 0
 
 else
 
