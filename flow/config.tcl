@@ -76,8 +76,11 @@ set south_opening   {200.0 150.0}
 # pins on either side
 set ingress_margin  50.0
 
-# flow/cts.tcl pads early leaf nets up to this arrival at the slow corner
+# flow/cts.tcl pads early leaf nets up to this arrival at the slow corner,
+# and gives flip-flops farther than the reach from their leaf buffer a twin
+# of it
 set clock_leaf_floor_ns 2.15
+set clock_twin_reach_um 300
 
 # -----------------------------------------------------------------------------
 # Placement and routing

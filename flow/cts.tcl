@@ -165,12 +165,13 @@ detailed_placement
 
 # A leaf buffer can come to rest across the macro column from some of its
 # sinks, and then drives them over 800 um of wire, far beyond the clock-pin
-# slew limit. Flip-flops more than 300 um from their driver move to a twin of
-# the driver at their centre, one for each side of it, so that they keep the
-# number of stages and the long wire moves up to the stronger net above.
+# slew limit. Flip-flops beyond the reach (300 um in release 1.0) from their
+# driver move to a twin of the driver at their centre, one for each side of
+# it, so that they keep the number of stages and the long wire moves up to
+# the stronger net above.
 # Where the net above already has eight loads, the driver itself drives the
 # new buffer.
-set reach      [expr {300 * [$block getDbUnitsPerMicron]}]
+set reach      [expr {$clock_twin_reach_um * [$block getDbUnitsPerMicron]}]
 set max_fanout 8
 set far_buffers 0
 foreach inst [$block getInsts] {

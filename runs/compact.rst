@@ -30,6 +30,9 @@ K5     area under the column blocked but 420 um     placement   -2.209     -36.9
 K6     ingress band 150 um beyond the pins          placement   -0.162     -0.206     -0.566     --        taken
 K6                                                  clock tree  -0.078     -0.097     +0.041     --        insertion 2.613 ns
 K6                                                  global rt.  -0.034     -0.034     +0.050     0         taken
+K7     clock-tree root split until eight loads      global rt.  -0.007     -0.007     +0.050     0         routed
+K7                                                  ECO         +0.032     0.0        +0.047     --        skew 0.635 ns at slow
+K8     padding floor 2.25 ns, twin reach 400 um     clock tree  -0.051     -0.076     +0.026     --        taken
 =====  ===========================================  ==========  =========  =========  =========  ========  ========================
 
 2 Global placement
@@ -103,3 +106,72 @@ Metal2 / Metal3 usage     44 / 52%  44 / 48%  34 / 38%
 The densities are cell area over free rows after placement and repair. The
 east region at 0.633 is the densest, and it routed without overflow at global
 routing. K6's settings are those of ``flow/compact/config.tcl``.
+
+4 Routed trials
+===============
+
+K4 was routed and signed off with ``signoff/lazurite_compact.toml`` as a
+probe of the rest of the flow, the extra DRC rules included. It ended with
+28 checks passed: setup +0.159 ns at slow and hold +0.068 ns at fast, DRC
+clean on the main and extra rules in 1,713 s with no marker in the kit's
+reports (``scripts/drc_markers.py``), LVS, IR drop and gatesim clean. Two
+checks failed:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 127 s
+           fail nets: 1 nets break an antenna rule: in_data[3] on Metal2 at u_line_buffer.delay_data[3]_reg/D (ratio 266.91, at most 200.00)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for lazurite_compact: run once with --record, and commit it
+
+The antenna net ran from an ingress register east of the column, which K6
+no longer has. Three rounds of diodes and a round of jumpers on K4's
+database left it at the same ratio. In K7 the antenna rounds of detailed
+routing and of the ECO ended with no violation.
+
+K6's global routing showed two clock buffers at 16 loads, against IHP's
+limit of 8:
+
+.. code-block:: text
+
+   clkbuf_0_u_solver.u_set_b_gate.u_cell_drive_net/X         8     16     -8 (VIOLATED)
+   clkbuf_0_u_solver.u_set_b_gate.u_cell_drive_net_twin/X    8     16     -8 (VIOLATED)
+
+The solver's set-B gate root drove 32 branches, and ``flow/cts.tcl`` split
+each root once, which serves release 1.0, whose roots hold at most 16. K7
+splits each half again until it holds eight; release 1.0's tree is built
+the same as before (the same DEF from its placement).
+
+K7 was routed to its GDS. Sign-off's antenna, electrical, slack, clocks and
+corners checks passed on it (setup +0.260 ns, hold +0.072 ns), but ``make
+clock-tree`` failed at the slow corner:
+
+.. code-block:: text
+
+   clk   insertion   1.829 ns early to 2.700 ns late, skew 0.635 ns, early-to-late span 0.871 ns
+   clk   latest      2.700 ns  u_cordic.capture_line[0]_reg/CLK
+   PASS  clk_insertion          2.700 ns at u_cordic.capture_line[0]_reg/CLK (limit 2.7)
+   FAIL  clk_skew               0.635 ns from u_line_buffer.u_buf1.u_macro/A_CLK to u_cordic.capture_line[0]_reg/CLK (limit 0.6)
+
+The latest sink was a CORDIC flip-flop more than 300 um from its leaf
+buffer, which had moved to a twin of that buffer driven by the buffer
+itself, one stage deeper (0.12 ns), because the net above already had eight
+loads. The earliest were the macros, padded to the floor of 2.15 ns. On
+placement parasitics after the tree, measured over every sink as the check
+does, K7 read 2.874 ns and 0.708 ns. Three trees were built on K7's placement
+and measured the same way:
+
+=====================================  ==========  ========  =========
+Settings                               Latest      Earliest  Spread
+=====================================  ==========  ========  =========
+K7: floor 2.15 ns, reach 300 um        2.874 ns    2.166 ns  0.708 ns
+floor 2.25 ns, reach 300 um            2.874 ns    2.227 ns  0.647 ns
+floor 2.25 ns, reach 400 um (K8)       2.721 ns    2.227 ns  0.494 ns
+floor 2.30 ns, reach 450 um            2.740 ns    2.226 ns  0.515 ns
+=====================================  ==========  ========  =========
+
+A floor above 2.25 ns gains nothing, because the earliest registers arrive
+at 2.23 ns without padding. K8 takes the floor of 2.25 ns and the reach of
+400 um for release 2.0 (``flow/compact/config.tcl``). K7 routed its tree
+0.17 ns below the placement estimate at the latest sink, so K8 is expected at
+about 2.55 ns and 0.43 ns.

@@ -61,6 +61,21 @@ V1     1.1 ECO, full cones        sign-off    +0.261     0.0         +0.044     
 V2     1.1 ECO, named-net cuts    sign-off    +0.261     0.0         +0.044     --        0      791,987       eco.rst
 F7     ``44e195f``, release 1.0   sign-off    +0.261     0.0         +0.043     --        0      789,476       signoff.rst
 F7     ``44e195f``, release 1.1   sign-off    +0.261     0.0         +0.044     --        0      791,987       eco.rst
+X1     F7's release 1.1 GDS      full deck   --         --          --         --        0      --            fulldeck.rst
+K1     2.0, density 0.70          placement   diverged   --          --         --        --     --            compact.rst
+K2     2.0, density 0.66          placement   --         --          --         --        --     --            compact.rst
+K3     2.0, density 0.62          placement   -0.060     -0.073      -0.577     --        --     --            compact.rst
+K4     2.0, column gap            placement   -0.221     -0.364      -0.580     --        --     1,378,116     compact.rst
+K4     2.0, column gap            clock tree  -0.458     -0.543      +0.023     --        --     --            compact.rst
+K4     2.0, column gap            global rt.  -0.062     -0.068      -0.080     0         --     --            compact.rst
+K4     2.0, column gap            sign-off    +0.159     0.0         +0.068     --        0      805,870       compact.rst
+K5     2.0, south blocked         placement   -2.209     -36.968     --         --        --     1,374,917     compact.rst
+K6     2.0, ingress band          placement   -0.162     -0.206      -0.566     --        --     1,373,999     compact.rst
+K6     2.0, ingress band          clock tree  -0.078     -0.097      +0.041     --        --     --            compact.rst
+K6     2.0, ingress band          global rt.  -0.034     -0.034      +0.050     0         --     --            compact.rst
+K7     2.0, root split            global rt.  -0.007     -0.007      +0.050     0         --     --            compact.rst
+K7     2.0, root split            ECO         +0.032     0.0         +0.047     --        0      --            compact.rst
+K8     2.0, clock floor, reach    clock tree  -0.051     -0.076      +0.026     --        --     --            compact.rst
 =====  =========================  ==========  =========  ==========  =========  ========  =====  ============  ==========================
 
 Area is the synthesized netlist with macros for T1, ``report_design_area``
@@ -69,4 +84,12 @@ area for F1, F3 to F7, L5, V1 and V2. P1 ran in a separate build folder
 and its area report was not kept. The trials L1 to L6 ran in scratch build
 folders on seven threads from the working tree after ``fb019cc``, L2 to L6
 with the motion estimator's product stage, and read global-route estimates
-with ``flow/wire_rc.tcl`` (runs/closure.rst).
+with ``flow/wire_rc.tcl`` (runs/closure.rst). X1 is a DRC run alone, with
+the kit's extra rules, and its 0 counts sign-off's markers; the kit's
+reports hold 1,546 more inside the abutting macros (runs/fulldeck.rst). K1
+to K7 are release 2.0's floorplan trials (runs/compact.rst): K1 and K2 gave
+no usable placement, K4 was routed and signed off as a probe (antenna
+failed on one net), and K7, K6 with the clock-tree root split repeated, was
+routed in ``build/compact``. K8 changed the clock tree's padding floor and
+twin reach for release 2.0 and was routed before the run of record. Area for
+K4 to K6 at placement is ``report_design_area`` with the macros.

@@ -43,3 +43,10 @@ set ingress_margin  150.0
 # Global placement keeps release 1.0's target density of 0.62: at 0.70 it
 # diverged and at 0.66 its wire length grew in the last iterations, while
 # 0.62 converged (runs/compact.rst, trials K1 to K3)
+
+# The padding floor follows the earliest registers, which arrive at about
+# 2.23 ns at the slow corner, and a reach of 400 um keeps flip-flops of the
+# spread CORDIC on their leaf buffer instead of a twin one stage deeper
+# (runs/compact.rst, trial K8)
+set clock_leaf_floor_ns 2.25
+set clock_twin_reach_um 400
