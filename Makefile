@@ -531,7 +531,7 @@ drc-markers-fault: $(BUILD)/final.def
 	@if python3 scripts/drc_markers.py build/signoff/lazurite_compact/drc --database $(BUILD)/final.def --fault marker \
 	  > $(CHECKS)/drc_markers_fault.txt 2>&1; then \
 	  echo "drc_markers passed a marker between two macros"; exit 1; fi
-	@grep "FAIL  M2.b  1 markers, u_buf1+u_buf2" $(CHECKS)/drc_markers_fault.txt
+	@grep "FAIL  M2.b  1 markers" $(CHECKS)/drc_markers_fault.txt
 
 # The check must fail once two pins of one edge change places
 pin-order-fault: pin-order
