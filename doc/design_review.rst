@@ -259,3 +259,34 @@ each release and its own checks: run F6 (commit ``dd80634``) for release
 | T1   | Setup at slow +0.261 ns, worst path in the   | +0.261 ns on the same path.                  | met    |
 |      | solver, not in the motion estimator.         |                                              |        |
 +------+----------------------------------------------+----------------------------------------------+--------+
+
+3 Results of release 2.0
+========================
+
+The rows of the release 2.0 review whose cover needs the layout were read
+from run F8 (commit ``e004684``) and its own checks (runs/compact.rst,
+runs/releases.rst).
+
++------+----------------------------------------------------------------------------+--------+
+| ID   | Release 2.0, F8                                                            | Result |
++======+============================================================================+========+
+| W1   | ``make clock-tree``: 2.597 ns insertion and 0.466 ns skew at slow, 1.680   | met    |
+|      | and 0.318 ns at typical, 1.163 and 0.239 ns at fast.                       |        |
++------+----------------------------------------------------------------------------+--------+
+| W2   | 142 of the estimator's 1,231 flip-flops under the column after placement;  | met    |
+|      | setup +0.287 ns at slow, on the CORDIC's write path, not in the estimator. |        |
++------+----------------------------------------------------------------------------+--------+
+| W3   | All 16 ingress flip-flops in the west strip; worst hold at fast +0.027 ns  | met    |
+|      | from ``bf_data[48]``, the thinnest margin of the release.                  |        |
++------+----------------------------------------------------------------------------+--------+
+| W6   | The CORDIC's write into ``coef_wr_data[14]`` is the worst setup path,      | met    |
+|      | +0.287 ns at slow.                                                         |        |
++------+----------------------------------------------------------------------------+--------+
+| W7   | ``make pin-order``: 247 pins on release 1.1's edges and layers, in its     | met    |
+|      | order on every edge; the last AHB pin at 862.56 um, under the column.      |        |
++------+----------------------------------------------------------------------------+--------+
+| W9   | Static IR drop 0.038% on ``VDD`` and 0.039% on ``VSS``.                    | met    |
++------+----------------------------------------------------------------------------+--------+
+| W11  | No marker in the kit's DRC reports with the main and extra rules, inside   | met    |
+|      | the macros too (``make drc-markers``); ``u_buf1`` 3.78 um above ``u_buf2``.|        |
++------+----------------------------------------------------------------------------+--------+

@@ -15,9 +15,10 @@ asynchronous to each other. Function, ports and registers are given in the
 specification and the interface specification (``doc/specification.rst``,
 ``doc/interface.rst``).
 
-Two releases are handed off. Sections 1 to 11 give release 1.0, and section
+Three releases are handed off. Sections 1 to 11 give release 1.0, section
 12 gives what release 1.1 changes, the saturated-sample count SATCNT added by
-an ECO on the routed release 1.0 layout. Release 1.0 is signed off. Run F6
+an ECO on the routed release 1.0 layout, and section 13 gives release 2.0,
+release 1.1's block laid out anew in a smaller die. Release 1.0 is signed off. Run F6
 ended with ``SIGNOFF PASS`` (29 checks passed, and ``frozen``, ``rebuilt``,
 ``levels``, ``faults`` and ``record`` had nothing to judge). Every own check
 of ``make signoff`` passed and failed on its fault case, and make ended
@@ -358,17 +359,25 @@ fast      +6.302          +0.043
 11 Open items and checks not run
 ================================
 
-``signoff/pending`` is empty, and no sign-off check or own check failed in
-F6. The checks have the limits below, which the block carries into
-integration. Each check passed in F6 within the scope that the table states.
+No sign-off check or own check failed in F6. The checks have the limits
+below, which the block carries into integration. Each check passed in F6
+within the scope that the table states. The markers where ``u_buf1`` and
+``u_buf2`` abut were found later, by ``scripts/drc_markers.py`` on the
+reports of F7 and X1, and stand as open rows of ``signoff/pending`` for
+releases 1.0 and 1.1. The chip must review them with the kit's owner, or
+take release 2.0, which places the two macros apart.
 
 =====================================  ==========================================================  ==============
 Item                                   State                                                       Run
 =====================================  ==========================================================  ==============
 Density rules                          not run, and no metal or active fill is drawn (section 9)   F6 ``drc``
-Kit's extra DRC rules                  not run, ``[decks] extra_rules`` is false                   F6 ``drc``
+Kit's extra DRC rules                  not run, ``[decks] extra_rules`` is false; run once on      F6 ``drc``, X1
+                                       release 1.1's GDS, no marker (runs/fulldeck.rst)
 SRAM interiors                         black boxes in DRC and LVS                                  F6 ``drc``,
                                                                                                    ``lvs``
+``u_buf1`` against ``u_buf2``          the macros abut, and the kit's reports hold 1,288 M2.b      F7, X1
+                                       and 258 NW.b1 markers along the shared edge, inside the
+                                       macros' outlines, which ``drc`` does not count
 Equivalence in ``shift``               ``equiv`` and ``rtl`` compare with ``scan_en`` and          F6 ``equiv``,
                                        ``scan_mode`` at 0 and leave ``scan_out`` out, and the      ``rtl``
                                        chains are shifted by ``make scan-shift``
@@ -498,3 +507,131 @@ Sign-off ``power`` (mW)          20.46       --          --
 
 The static IR drop is 0.049% on ``VDD`` and 0.034% on ``VSS``, as in
 release 1.0.
+
+13 Release 2.0
+==============
+
+Release 2.0 is release 1.1's block, the same RTL, registers, ports, clocks
+and budgets, laid out anew in a die of 1,814.40 × 1,209.60 um
+(2,194,698 um²) instead of 2,001.60 × 1,334.34 um (specification, section
+11). Its views are written by ``make compact-views`` into
+``build/compact/views``, with the same files and checks as section 2. Every
+figure of this section comes from run F8, one ``make -k signoff
+RECORD=--record`` at commit ``e004684`` in a fresh clone with an empty
+build folder, whose sign-off of release 2.0 ended ``SIGNOFF PASS lazurite_compact: 29
+passed`` with the kit's main and extra DRC rules. Its own checks passed on
+it, and the one fault case that F8 left unmet by its expected message was run
+again on the same build at ``55949f2`` (runs/releases.rst).
+
+13.1 Outline and pins
+---------------------
+
+The LEF abstract of release 2.0 is 1,814.40 × 1,209.60 um, 1.5 times as wide
+as tall, with the same 247 signal pins on the same edges and layers, in the
+same order along each edge as in release 1.1 (``make pin-order``). Their
+places differ, so the chip must take the new LEF. The table gives each group
+with the span of the pin centres, read from ``final.def`` of F8. Pin shapes
+and pitches are those of section 3.
+
+=====  =======  =====  ================================================  ==============================
+Edge   Layer    Pins   Ports                                             Span (um)
+=====  =======  =====  ================================================  ==============================
+West   Metal3   70     ``bf_valid``, ``bf_ready``, ``bf_data[63:0]``,    y 513.66 to 571.62
+                       ``bf_line[1:0]``, ``bf_pulse[1:0]``
+East   Metal3   69     ``up_valid``, ``up_ready``, ``up_data[63:0]``,    y 517.86 to 574.98
+                       ``up_line[1:0]``, ``up_last``
+South  Metal2   29     ``ahb_htrans[0]``, ``ahb_hwdata[31:4]``           x 30.72 to 57.60
+South  Metal2   59     ``hclk``, ``hresetn`` and the AHB-Lite ports      x 806.88 to 862.56
+                       that are read
+South  Metal2   16     ``scan_in[7:0]``, ``scan_out[7:0]``               x 869.76 to 885.12
+South  Metal2   3      ``scan_en``, ``rst_n``, ``scan_mode``             x 877.44, 895.20, 896.16
+South  Metal2   1      ``clk``                                           x 1,225.92
+=====  =======  =====  ================================================  ==============================
+
+The west and east pins keep their distance from the north edge, so they lie
+124.74 um lower than in release 1.1. ``clk`` keeps its place in the order
+and stays fixed, since it is placed with the floorplan.
+
+13.2 Cells and area
+-------------------
+
+The table compares release 2.0 with release 1.1. Utilization counts the
+macros and the cells after the clock tree and repair, as sign-off's
+``placement`` check does.
+
+=================================  ===========  ===========
+Figure                             Release 1.1  Release 2.0
+=================================  ===========  ===========
+Die area (um²)                     2,670,815    2,194,698
+Synthesized cells                  40,378       40,378
+Placed cells, fill aside           51,195       51,519
+Standard-cell area (um²)           791,987      795,281
+Utilization after routing          58.4%        71.8%
+Scan flip-flops in 8 chains        4,480        4,480
+=================================  ===========  ===========
+
+13.3 Timing and clocks
+----------------------
+
+The table gives sign-off's worst slacks of release 2.0 in both modes.
+
+========  ====================  ====================
+Corner    ``func`` setup/hold   ``shift`` setup/hold
+========  ====================  ====================
+slow      +0.287 / +0.207 ns    +1.775 / +0.207 ns
+typical   +1.833 / +0.094 ns    +4.332 / +0.094 ns
+fast      +2.672 / +0.027 ns    +5.797 / +0.027 ns
+========  ====================  ====================
+
+The worst setup path at slow runs from the CORDIC's gain correction to the
+coefficient write register on the north edge, and in ``shift`` through the
+register read multiplexer to ``xfer_rdata[5]``. The worst hold path at every
+corner is the beamformer input ``bf_data[48]`` into its register in the
+ingress band, +0.027 ns at fast against +0.044 ns in release 1.1, so the
+beamformer's minimum output delay of 0 ns leaves little room. The table gives the ``clk`` tree measured by ``make
+clock-tree`` and the mean arrival at the port registers from sign-off's
+``clocks`` check.
+
+=======  ==============  ==============  =========  =====================
+Corner   Earliest (ns)   Insertion (ns)  Skew (ns)  Port registers (ns)
+=======  ==============  ==============  =========  =====================
+slow     1.871           2.597           0.466      2.210
+typical  1.189           1.680           0.318      1.410
+fast     0.803           1.163           0.239      0.961
+=======  ==============  ==============  =========  =====================
+
+The port registers' mean arrival is 0.104 ns later at slow than in release
+1.1, and the port budgets of section 5 count from it, so they hold as
+stated. The clock-pin slew at typical is at most 67.2 ps over 4,480 register
+clock pins. The ``hclk`` tree has 1.070 ns insertion and 0.024 ns skew at
+slow.
+
+13.4 Power and IR drop
+----------------------
+
+The table gives the power of release 2.0 on the release 1.1 bench's
+activity at the typical corner, from ``make power-ratios`` and sign-off's
+``power`` check. The SRAM figure is the access-count estimate of section
+8.2.
+
+===============================  ==========  ==========  ==========
+Figure                           Full load   Half load   Idle
+===============================  ==========  ==========  ==========
+Standard cells (mW)              18.99       10.31       1.59
+Share of full load               1.0000      0.5426      0.0838
+SRAMs, estimate (mW)             8.39        4.20        0.00
+Sign-off ``power`` (mW)          20.87       --          --
+===============================  ==========  ==========  ==========
+
+The supply grid is that of section 8.1 on the narrower die, with 35 VDD and
+35 VSS stripes on TopMetal1. The static IR drop is 0.038% on ``VDD`` and 0.039% on ``VSS``, against 0.049% and 0.034% in release 1.1.
+
+13.5 DRC
+--------
+
+Release 2.0 is signed off with the kit's main and extra DRC rules, and the
+kit's reports hold no marker, inside the macros included (``make
+drc-markers``). Releases 1.0 and 1.1 place ``u_buf1`` and ``u_buf2`` back to
+back, where the kit's reports hold 1,288 M2.b and 258 NW.b1 markers inside
+the macros' outlines that sign-off does not count (section 11). Release 2.0
+keeps the two macros 3.78 um apart.

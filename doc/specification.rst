@@ -1131,13 +1131,19 @@ edge. Its farthest sink is a read register at the west end of channel C1,
 1.0, so the tree is hardly shorter, and its insertion delay is set by the
 placement of the units rather than by the die. Both gate levels keep their
 0.4 ns each at the slow corner. The macros and small gated nets are padded
-to the same floor of 2.15 ns at the slow corner, and the padding trim then
-removes what arrives after the deepest unpadded sink. Release 1.0 left the
+to a floor of 2.25 ns at the slow corner instead of 2.15 ns, since the
+earliest registers arrive at about 2.23 ns, and flip-flops move to a twin of
+their leaf buffer only beyond 400 um instead of 300 um, so that the spread
+CORDIC keeps one stage less. The padding trim then removes what arrives
+after the deepest unpadded sink. Release 1.0 left the
 tree at 2.586 ns for its deepest unpadded sink on placement parasitics and
 measured 2.511 ns insertion and 0.504 ns skew once routed, so release 2.0's
 tree must leave placement at about 2.6 ns to stay inside 2.7 ns and 0.6 ns.
 With the estimator under the column (trial K4) it left at 2.739 ns, and with
-the estimator at the channels' mouths (K6) at 2.613 ns.
+the estimator at the channels' mouths (K6) at 2.613 ns for its deepest
+unpadded sink. Measured over every sink, K7 read 2.874 ns and 0.708 ns after
+the tree and 2.700 ns and 0.635 ns once routed, and K8, with the settings
+above, 2.721 ns and 0.494 ns after the tree (runs/compact.rst).
 
 11.9 Paths at the new distances
 -------------------------------

@@ -175,3 +175,36 @@ at 2.23 ns without padding. K8 takes the floor of 2.25 ns and the reach of
 400 um for release 2.0 (``flow/compact/config.tcl``). K7 routed its tree
 0.17 ns below the placement estimate at the latest sink, so K8 is expected at
 about 2.55 ns and 0.43 ns.
+
+5 Run of record
+===============
+
+Run F8 built release 2.0 with K8's settings at commit ``e004684`` from an
+empty build folder, beside releases 1.0 and 1.1 (runs/releases.rst), and gave
+the same final database as K8. Sign-off with the kit's main and extra rules
+ended as follows:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+   PASS  slack        42 of 42 items passed
+   SIGNOFF PASS lazurite_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The table compares F8 with the probe K4 and with release 1.1.
+
+=================================  ============  ============  ============
+Figure                             K4            F8            Release 1.1
+=================================  ============  ============  ============
+Setup at slow (ns)                 +0.159        +0.287        +0.261
+Hold at fast (ns)                  +0.068        +0.027        +0.044
+Clock insertion / skew, slow (ns)  --            2.597/0.466   2.511/0.504
+Standard-cell area (um²)           805,870       795,281       791,987
+Wire length (m)                    2.70          2.50          --
+Sign-off power (mW)                21.55         20.87         20.46
+Static IR drop                     0.048%        0.039%        0.049%
+Antenna                            1 net         clean         clean
+=================================  ============  ============  ============
+
+The hold margin at fast sits on ``bf_data[48]`` into its input register in
+the ingress band, which now lies next to its pin, so the path has almost no
+wire. It is met, and it is the thinnest figure of the release.

@@ -92,3 +92,50 @@ Open:
 * The ECO selects the endpoints to patch by random simulation of both
   netlists, which proves nothing by itself; sign-off's ``equiv`` proves the
   patched netlist against the synthesis of release 1.1.
+
+3 Release 2.0
+=============
+
+Release 2.0 is the design and flow of commit ``e004684``, which run F8
+built. It is release 1.1's function, RTL and bench, as ``make eco-source``
+builds them, laid out anew from the release 1.1 synthesis in a die of
+1,814.40 × 1,209.60 um (2.19 mm², 1.5:1) instead of 2,001.60 × 1,334.34 um
+(specification, section 11). The five macros, the lane count and every
+target are unchanged, and every pin keeps its release 1.1 edge, layer and
+order. The floorplan keeps release 1.0's column and channels, narrows the
+ingress strip to 48 um, opens 420 um of the area under the column to the
+CORDIC and the bus interface, and keeps ``u_buf1`` and ``u_buf2`` one row
+apart, since their abutment breaks two of the kit's rules inside the macros
+(runs/fulldeck.rst). Trials K1 to K8 chose these settings (runs/compact.rst).
+
+Run F8 was one ``make -k signoff RECORD=--record`` in a fresh clone at
+commit ``e004684`` with an empty build folder, on 14 threads, in
+115 minutes. It rebuilt release 1.0 and release 1.1 as in F7 and
+release 2.0 beside them, on 14 threads. It ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS lazurite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   releases 1.0 and 1.1: exit 0, release 2.0 sign-off: exit 0, own checks: exit 2
+
+Release 1.0 and release 1.1 gave every figure of F7 again (``runs/signoff.csv``
+kept their rows), and every own check passed on both with its fault case.
+Release 2.0's sign-off ran the kit's main and extra DRC rules in ``func`` and
+``shift`` at every corner with nothing pending. Its own checks passed: scan
+shift through all eight chains, the four-state reset check, the clock tree at
+every corner, the outline, the power ratios on the release 1.1 bench, the
+views, the pin order against release 1.1 and the kit's DRC reports with no
+marker. Each fault case failed as it must, but the one of ``make
+drc-markers`` failed with ``FAIL  M2.b  1 markers, u_buf1``, while the
+Makefile expected the line to name both macros, as it does on release 1.0's
+layout. Commit ``55949f2`` changes only that expected line, and ``make -k
+compact-own-checks`` on the same build at ``55949f2`` then passed with every
+fault case (run F8a). ``signoff run --release`` of release 2.0 on the same
+build ended ``SIGNOFF PASS lazurite_compact: 30 passed``. That run leaves the
+extra DRC rules out, as ``signoff`` does at release for a design of over
+10,000 cells, so the extra rules count from F8's own sign-off.
+
+Open for release 2.0: the hold margin of +0.027 ns at fast on ``bf_data[48]``
+is met but small, and the items listed for all releases in the README.

@@ -61,7 +61,7 @@ V1     1.1 ECO, full cones        sign-off    +0.261     0.0         +0.044     
 V2     1.1 ECO, named-net cuts    sign-off    +0.261     0.0         +0.044     --        0      791,987       eco.rst
 F7     ``44e195f``, release 1.0   sign-off    +0.261     0.0         +0.043     --        0      789,476       signoff.rst
 F7     ``44e195f``, release 1.1   sign-off    +0.261     0.0         +0.044     --        0      791,987       eco.rst
-X1     F7's release 1.1 GDS      full deck   --         --          --         --        0      --            fulldeck.rst
+X1     F7's release 1.1 GDS       full deck   --         --          --         --        0      --            fulldeck.rst
 K1     2.0, density 0.70          placement   diverged   --          --         --        --     --            compact.rst
 K2     2.0, density 0.66          placement   --         --          --         --        --     --            compact.rst
 K3     2.0, density 0.62          placement   -0.060     -0.073      -0.577     --        --     --            compact.rst
@@ -76,6 +76,9 @@ K6     2.0, ingress band          global rt.  -0.034     -0.034      +0.050     
 K7     2.0, root split            global rt.  -0.007     -0.007      +0.050     0         --     --            compact.rst
 K7     2.0, root split            ECO         +0.032     0.0         +0.047     --        0      --            compact.rst
 K8     2.0, clock floor, reach    clock tree  -0.051     -0.076      +0.026     --        --     --            compact.rst
+F8     ``e004684``, release 1.0   sign-off    +0.261     0.0         +0.043     --        0      789,476       releases.rst
+F8     ``e004684``, release 1.1   sign-off    +0.261     0.0         +0.044     --        0      791,987       releases.rst
+F8     ``e004684``, release 2.0   sign-off    +0.287     0.0         +0.027     --        0      795,281       compact.rst
 =====  =========================  ==========  =========  ==========  =========  ========  =====  ============  ==========================
 
 Area is the synthesized netlist with macros for T1, ``report_design_area``
@@ -91,5 +94,7 @@ to K7 are release 2.0's floorplan trials (runs/compact.rst): K1 and K2 gave
 no usable placement, K4 was routed and signed off as a probe (antenna
 failed on one net), and K7, K6 with the clock-tree root split repeated, was
 routed in ``build/compact``. K8 changed the clock tree's padding floor and
-twin reach for release 2.0 and was routed before the run of record. Area for
+twin reach for release 2.0 and was routed before the run of record F8,
+which built all three releases from an empty build folder and gave K8's
+release 2.0 database again. Area for
 K4 to K6 at placement is ``report_design_area`` with the macros.

@@ -20,6 +20,28 @@ lazurite,setup_slack_ns,0.260529
 lazurite,synth_cells,40278
 lazurite,timed_endpoints,19776
 lazurite,wire_length_um,2.5102e+06
+lazurite_compact,bench_full_end_ns,107607
+lazurite_compact,bench_full_start_ns,54185.1
+lazurite_compact,bench_half_end_ns,214425
+lazurite_compact,bench_half_start_ns,771.7
+lazurite_compact,bench_idle_end_ns,37212.4
+lazurite_compact,bench_idle_start_ns,2432.4
+lazurite_compact,bench_lane_samples_per_cycle,1
+lazurite_compact,bench_max_latency_cycles,9
+lazurite_compact,cell_area_um2,795281
+lazurite_compact,core_area_um2,2.01546e+06
+lazurite_compact,die_area_um2,2.1947e+06
+lazurite_compact,die_aspect_ratio,1.5
+lazurite_compact,excepted_endpoints,1292
+lazurite_compact,exceptions,16
+lazurite_compact,hold_slack_ns,0.027004
+lazurite_compact,max_delays_ns,8
+lazurite_compact,period_ns,8.695
+lazurite_compact,power_mw,20.8703
+lazurite_compact,setup_slack_ns,0.287317
+lazurite_compact,synth_cells,40378
+lazurite_compact,timed_endpoints,19876
+lazurite_compact,wire_length_um,2.50448e+06
 lazurite_eco,bench_full_end_ns,107607
 lazurite_eco,bench_full_start_ns,54185.1
 lazurite_eco,bench_half_end_ns,214425
