@@ -139,3 +139,6 @@ extra DRC rules out, as ``signoff`` does at release for a design of over
 
 Open for release 2.0: the hold margin of +0.027 ns at fast on ``bf_data[48]``
 is met but small, and the items listed for all releases in the README.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at ``e004684``
+in 523 s and at the records commit ``7ccfcb7`` in 586 s.
