@@ -11,24 +11,30 @@ LANES   ?=
 # Placement and routing repeat exactly only at a fixed thread count; the
 # recorded figures (runs/signoff.csv) come from 14
 THREADS ?= 14
-# VARIANT=compact runs release 2.0's stages, see the section at the end
+# VARIANT=compact runs release 2.0's stages and VARIANT=r1p2 release 1.2's,
+# see the sections at the end
 VARIANT ?=
 export BUILD LANES VARIANT
 
 ECO     := build/eco
 COMPACT := build/compact
 COMPACT_STAGES := synth floorplan pdn scan place cts groute droute eco final gds
+R1P2    := build/r1p2
+# Releases 2.0 and 1.2 lay out the release 1.1 synthesis anew
+RELAID  := $(filter compact r1p2,$(VARIANT))
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 YOSYS    := TMPDIR=/tmp yosys -c
 SIGNOFF  := signoff run signoff/lazurite.toml
 
-CONFIG := flow/config.tcl $(if $(VARIANT),$(sort $(wildcard flow/$(VARIANT)/*)))
+CONFIG := flow/config.tcl $(if $(VARIANT),$(sort $(wildcard flow/$(VARIANT)/*))) \
+  $(if $(filter r1p2,$(VARIANT)),flow/compact/pins.tcl flow/compact/pins_release_1p1.txt)
 SDC    := constraints/func.sdc
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: pin-plan drc-markers drc-markers-fault compact-picture region-density compact-check-floorplan compact-early compact-signoff-run compact-own-checks compact-release compact-views \
-  compact-signoff $(addprefix compact-,$(COMPACT_STAGES)) signoff-releases eco-fulldeck pin-order pin-order-fault eco-picture eco-signoff-run eco-own-checks eco-release eco-design eco-source eco-synth eco-patch eco-route eco-final eco-gds sram-access sram-access-fault views views-check views-fault all synth floorplan pdn scan place cts groute droute eco final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff picture vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
+.PHONY: pin-plan drc-markers drc-markers-fault compact-picture r1p2-picture region-density check-floorplan-gap-fault \
+  $(addprefix compact-,$(COMPACT_STAGES) $(RELAID_TARGETS)) $(addprefix r1p2-,$(COMPACT_STAGES) $(RELAID_TARGETS)) \
+  $(addprefix relaid-,$(RELAID_TARGETS)) compact-signoff r1p2-signoff signoff-releases eco-fulldeck pin-order pin-order-fault eco-picture eco-signoff-run eco-own-checks eco-release eco-design eco-source eco-synth eco-patch eco-route eco-final eco-gds sram-access sram-access-fault views views-check views-fault all synth floorplan pdn scan place cts groute droute eco final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff picture vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
 
 all: gds
 
@@ -60,8 +66,8 @@ run = $(call run_in,$(BUILD),$(1),$(2))
 # Flow
 # -----------------------------------------------------------------------------
 
-ifeq ($(VARIANT),compact)
-# Release 2.0 starts from the synthesis of the release 1.1 RTL
+ifneq ($(RELAID),)
+# Releases 2.0 and 1.2 start from the synthesis of the release 1.1 RTL
 $(eval $(call inputs,synth,$(ECO)/synth.v))
 else
 $(eval $(call inputs,synth,flow/synth.tcl $(CONFIG) design.json $(RTL)))
@@ -77,7 +83,7 @@ $(eval $(call inputs,eco,flow/eco_extract.tcl flow/eco.tcl flow/procs.tcl flow/w
 $(eval $(call inputs,final,flow/final.tcl flow/procs.tcl $(CONFIG) $(SDC) $(BUILD)/eco.odb))
 $(eval $(call inputs,gds,flow/stream.py $(BUILD)/final.def))
 
-ifeq ($(VARIANT),compact)
+ifneq ($(RELAID),)
 $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	cp $(ECO)/synth.v $@
 else
@@ -191,8 +197,8 @@ CHECKS      := $(LAYOUT)/checks
 SPEF        := $(LAYOUT)/final.spef
 SPEF_SLOW   := $(LAYOUT)/final_slow.spef
 SPEF_FAST   := $(LAYOUT)/final_fast.spef
-# Releases 1.1 and 2.0 run the release 1.1 bench
-DESIGN       = $(if $(filter $(ECO) $(COMPACT),$(LAYOUT)),eco/design.json,design.json)
+# Releases 1.1, 2.0 and 1.2 run the release 1.1 bench
+DESIGN       = $(if $(filter $(ECO) $(COMPACT) $(R1P2),$(LAYOUT)),eco/design.json,design.json)
 
 # Each corner reads its own parasitics, see write_corner_spefs in flow/procs.tcl
 clock-tree: $(LAYOUT)/final.odb
@@ -337,7 +343,7 @@ sram-access-fault:
 	  echo "sram_access passed the RTL with mutant 98"; exit 1; fi
 	@grep "FAIL  test=workload  u_line_buffer.u_buf1 read and written at one edge" $(CHECKS)/sram_access_fault/sram_access.txt
 
-ifneq ($(VARIANT),compact)
+ifeq ($(RELAID),)
 
 # -----------------------------------------------------------------------------
 # Release 1.1 ECO
@@ -455,95 +461,152 @@ eco-fulldeck: $(ECO)/final.gds
 	python3 scripts/drc_markers.py build/signoff/eco_fulldeck/drc --database $(ECO)/final.def | tee $(ECO)/checks/fulldeck_markers.txt
 
 # -----------------------------------------------------------------------------
-# Release 2.0: the compact derivative
+# Releases 2.0 and 1.2: the release 1.1 synthesis laid out anew
 # -----------------------------------------------------------------------------
 
-# Release 2.0 lays out the release 1.1 synthesis anew in the outline of
-# flow/compact/config.tcl, with release 1.0's stage scripts and
-# VARIANT=compact, in a make of its own on build/compact
+# Release 2.0 (the compact derivative) lays out the release 1.1 synthesis
+# in the outline of flow/compact/config.tcl, release 1.2 in release 1.0's
+# outline with u_buf1 and u_buf2 apart (flow/r1p2/config.tcl). Both run
+# release 1.0's stage scripts in a make of their own, VARIANT=compact on
+# build/compact and VARIANT=r1p2 on build/r1p2.
 COMPACT_MAKE    = $(MAKE) --no-print-directory VARIANT=compact BUILD=$(COMPACT)
+R1P2_MAKE       = $(MAKE) --no-print-directory VARIANT=r1p2 BUILD=$(R1P2)
 COMPACT_SIGNOFF := signoff run signoff/lazurite_compact.toml
-ifneq ($(VARIANT),compact)
+R1P2_SIGNOFF    := signoff run signoff/lazurite_1p2.toml
+RELAID_TARGETS  := check-floorplan early signoff-run own-checks release views
+ifeq ($(RELAID),)
 
+# compact-STAGE and r1p2-STAGE build one stage; compact-signoff-run,
+# r1p2-own-checks and the rest run the laid-anew targets below
 $(addprefix compact-,$(COMPACT_STAGES)): compact-%: $(ECO)/synth.v
 	$(COMPACT_MAKE) $*
 
-# The pin plan that the derivative's floorplan reads, written from the
-# release 1.1 database and committed; make pin-order holds it to that
-# database on every sign-off
+$(addprefix r1p2-,$(COMPACT_STAGES)): r1p2-%: $(ECO)/synth.v
+	$(R1P2_MAKE) $*
+
+$(addprefix compact-,$(RELAID_TARGETS)): compact-%: $(ECO)/synth.v
+	$(COMPACT_MAKE) relaid-$*
+
+$(addprefix r1p2-,$(RELAID_TARGETS)): r1p2-%: $(ECO)/synth.v
+	$(R1P2_MAKE) relaid-$*
+
+compact-signoff: compact-signoff-run compact-own-checks
+r1p2-signoff: r1p2-signoff-run r1p2-own-checks
+
+# The pin plan that both floorplans read, written from the release 1.1
+# database and committed; make pin-order holds it to that database on
+# every sign-off
 pin-plan: $(ECO)/final.odb
 	DATABASE=$(ECO)/final.odb OUT=flow/compact/pins_release_1p1.txt openroad -exit -no_init scripts/pin_order.tcl
 
-compact-check-floorplan: $(ECO)/synth.v
-	$(COMPACT_MAKE) check-floorplan check-floorplan-fault
-
-compact-early: compact-scan
-	$(COMPACT_SIGNOFF) -j $(THREADS) --early $(COMPACT)/scan.odb --out build/signoff/compact_early
-
-compact-signoff-run: compact-gds
-	$(COMPACT_SIGNOFF) -j $(THREADS) $(RECORD) --out build/signoff/lazurite_compact
-
-compact-own-checks: compact-gds
-	$(COMPACT_MAKE) -k $(LAYOUT_CHECKS) pin-order pin-order-fault drc-markers drc-markers-fault
-
-compact-release: compact-gds
-	$(COMPACT_SIGNOFF) -j $(THREADS) --release --out build/signoff/compact_release
-
-compact-views: compact-gds
-	$(COMPACT_MAKE) views
-
-compact-signoff: compact-signoff-run compact-own-checks
-
-# All three releases: 1.0 and 1.1 in one make, release 2.0's flow and
-# sign-off in another beside it once the release 1.1 synthesis that both
-# read is there. Release 2.0's own checks come last, since its pin check
-# reads the release 1.1 database. Each part runs to its end, and any
-# failure fails the target.
+# All four releases from a clean checkout, in three lanes of $(THREADS)
+# threads while the layouts are built, see the README:
+# - the release 1.0 layout and the release 1.1 ECO on it, then the sign-off
+#   and own checks of releases 1.0 and 1.1;
+# - the release 2.0 layout and its sign-off;
+# - the release 1.2 layout, and once the release 1.1 database is there
+#   (its frozen check starts from it), release 1.2's sign-off.
+# The own checks of releases 2.0 and 1.2 read the release 1.1 database too.
+# The lanes call the laid-anew makes directly, so that no two makes share
+# a build folder. Each part runs to its end, and any failure fails the
+# target.
 signoff: $(ECO)/synth.v
-	@$(MAKE) signoff-releases & releases=$$!; \
-	$(MAKE) compact-signoff-run; compact=$$?; \
+	@start=$$(date +%s); \
+	$(MAKE) eco-gds & layouts=$$!; \
+	$(COMPACT_MAKE) relaid-signoff-run & compact=$$!; \
+	$(R1P2_MAKE) gds; r1p2=$$?; \
+	wait $$layouts; layouts=$$?; \
+	$(MAKE) signoff-releases & releases=$$!; \
+	test $$r1p2 -eq 0 && $(R1P2_MAKE) relaid-signoff-run; r1p2=$$?; \
+	$(R1P2_MAKE) -k relaid-own-checks; r1p2_checks=$$?; \
+	wait $$compact; compact=$$?; \
+	$(COMPACT_MAKE) -k relaid-own-checks; compact_checks=$$?; \
 	wait $$releases; releases=$$?; \
-	$(MAKE) compact-own-checks; checks=$$?; \
-	echo "releases 1.0 and 1.1: exit $$releases, release 2.0 sign-off: exit $$compact, own checks: exit $$checks"; \
-	test $$releases -eq 0 -a $$compact -eq 0 -a $$checks -eq 0
+	echo "layouts 1.0 and 1.1: exit $$layouts, releases 1.0 and 1.1: exit $$releases, release 2.0 sign-off: exit $$compact," \
+	  "release 2.0 own checks: exit $$compact_checks, release 1.2 sign-off: exit $$r1p2, release 1.2 own checks: exit $$r1p2_checks," \
+	  "$$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	test $$layouts -eq 0 -a $$releases -eq 0 -a $$compact -eq 0 -a $$compact_checks -eq 0 -a $$r1p2 -eq 0 -a $$r1p2_checks -eq 0
 
 else
 
-# Release 2.0's pins against release 1.1's: the same edges, in the same
-# order along each, and the plan that the floorplan read equal to release
-# 1.1's database
+# Targets of a laid-anew release, in its own make
+ifeq ($(VARIANT),compact)
+RELAID_SIGNOFF := $(COMPACT_SIGNOFF)
+RELAID_NAME    := lazurite_compact
+else
+RELAID_SIGNOFF := $(R1P2_SIGNOFF)
+RELAID_NAME    := lazurite_1p2
+endif
+RELAID_RUN := build/signoff/$(RELAID_NAME)
+
+relaid-check-floorplan: check-floorplan check-floorplan-fault check-floorplan-gap-fault
+
+relaid-early: $(BUILD)/scan.odb
+	$(RELAID_SIGNOFF) -j $(THREADS) --early $(BUILD)/scan.odb --out build/signoff/$(VARIANT)_early
+
+relaid-signoff-run: $(BUILD)/final.gds
+	$(RELAID_SIGNOFF) -j $(THREADS) $(RECORD) --out $(RELAID_RUN)
+
+relaid-own-checks: $(BUILD)/final.gds
+	$(MAKE) -k $(LAYOUT_CHECKS) pin-order pin-order-fault drc-markers drc-markers-fault
+
+relaid-release: $(BUILD)/final.gds
+	$(RELAID_SIGNOFF) -j $(THREADS) --release --out build/signoff/$(VARIANT)_release
+
+relaid-views: views
+
+# The check must fail once u_buf2 abuts u_buf1 again
+check-floorplan-gap-fault: $(BUILD)/scan.odb
+	@mkdir -p $(BUILD)/fault
+	BUILD=$(BUILD) $(OPENROAD) tests/floorplan_gap_fault.tcl > $(BUILD)/fault/gap.log 2>&1
+	@if DATABASE=$(BUILD)/fault/scan_gap.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault/check_gap.log 2>&1; then \
+	  echo "check_floorplan passed abutting line buffers"; exit 1; fi
+	@grep "FAIL  column_gap" $(BUILD)/fault/check_gap.log
+
+# The pins against release 1.1's: the same edges, in the same order along
+# each, and the plan that the floorplan read equal to release 1.1's
+# database; release 1.2 keeps every place as well
+PIN_PLACES := $(if $(filter r1p2,$(VARIANT)),--places)
+
 pin-order: $(BUILD)/final.odb $(ECO)/final.odb
 	@mkdir -p $(CHECKS)
 	DATABASE=$(ECO)/final.odb OUT=$(CHECKS)/pins_release_1p1.txt openroad -exit -no_init scripts/pin_order.tcl > $(CHECKS)/pin_order.log
 	DATABASE=$(BUILD)/final.odb OUT=$(CHECKS)/pins.txt openroad -exit -no_init scripts/pin_order.tcl >> $(CHECKS)/pin_order.log
 	python3 scripts/check_pin_order.py --release $(CHECKS)/pins_release_1p1.txt --plan flow/compact/pins_release_1p1.txt \
-	  --layout $(CHECKS)/pins.txt | tee $(CHECKS)/pin_order.txt
+	  --layout $(CHECKS)/pins.txt $(PIN_PLACES) | tee $(CHECKS)/pin_order.txt
 
-# Every marker of release 2.0's sign-off DRC, those inside the kit's macros
+# The check must fail once two pins of one edge change places, and in
+# release 1.2 once one pin moves by a track
+pin-order-fault: pin-order
+	@if python3 scripts/check_pin_order.py --release $(CHECKS)/pins_release_1p1.txt --plan flow/compact/pins_release_1p1.txt \
+	  --layout $(CHECKS)/pins.txt $(PIN_PLACES) --fault swap > $(CHECKS)/pin_order_fault.txt 2>&1; then \
+	  echo "check_pin_order passed two swapped pins"; exit 1; fi
+	@grep "FAIL  order_west" $(CHECKS)/pin_order_fault.txt
+ifneq ($(PIN_PLACES),)
+	@if python3 scripts/check_pin_order.py --release $(CHECKS)/pins_release_1p1.txt --plan flow/compact/pins_release_1p1.txt \
+	  --layout $(CHECKS)/pins.txt $(PIN_PLACES) --fault shift > $(CHECKS)/pin_place_fault.txt 2>&1; then \
+	  echo "check_pin_order passed a pin one track off"; exit 1; fi
+	@grep "FAIL  places  1 pins away" $(CHECKS)/pin_place_fault.txt
+endif
+
+# Every marker of the release's sign-off DRC, those inside the kit's macros
 # too, which drc leaves out
 drc-markers: $(BUILD)/final.def
 	@mkdir -p $(CHECKS)
-	python3 scripts/drc_markers.py build/signoff/lazurite_compact/drc --database $(BUILD)/final.def | tee $(CHECKS)/drc_markers.txt
+	python3 scripts/drc_markers.py $(RELAID_RUN)/drc --database $(BUILD)/final.def | tee $(CHECKS)/drc_markers.txt
 
 # The check must fail on one marker between u_buf1 and u_buf2
 drc-markers-fault: $(BUILD)/final.def
 	@mkdir -p $(CHECKS)
-	@if python3 scripts/drc_markers.py build/signoff/lazurite_compact/drc --database $(BUILD)/final.def --fault marker \
+	@if python3 scripts/drc_markers.py $(RELAID_RUN)/drc --database $(BUILD)/final.def --fault marker \
 	  > $(CHECKS)/drc_markers_fault.txt 2>&1; then \
 	  echo "drc_markers passed a marker between two macros"; exit 1; fi
 	@grep "FAIL  M2.b  1 markers" $(CHECKS)/drc_markers_fault.txt
 
-# The check must fail once two pins of one edge change places
-pin-order-fault: pin-order
-	@if python3 scripts/check_pin_order.py --release $(CHECKS)/pins_release_1p1.txt --plan flow/compact/pins_release_1p1.txt \
-	  --layout $(CHECKS)/pins.txt --fault swap > $(CHECKS)/pin_order_fault.txt 2>&1; then \
-	  echo "check_pin_order passed two swapped pins"; exit 1; fi
-	@grep "FAIL  order_west" $(CHECKS)/pin_order_fault.txt
-
 endif
 
 ci: design eco-design sram-access sram-access-fault check-floorplan check-floorplan-fault reset-xcheck early \
-    compact-check-floorplan compact-early
+    compact-check-floorplan compact-early r1p2-check-floorplan r1p2-early
 
 # Pictures of the routed GDS and of the placement by unit, for runs/
 picture: $(BUILD)/final.gds $(BUILD)/place.odb
@@ -563,6 +626,10 @@ compact-picture: compact-gds
 	DATABASE=$(COMPACT)/place.odb BOXES=$(COMPACT)/place_boxes.txt openroad -exit -no_init scripts/layout_boxes.tcl > $(COMPACT)/place_boxes.log
 	$(PYTHON_EXE) scripts/layout_picture.py $(COMPACT)/place_boxes.txt runs/compact_placed.png
 
+# Release 1.2's routed GDS
+r1p2-picture: r1p2-gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(R1P2)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/r1p2_layout.png
+
 # Cell area and density by floorplan region of a placed database
 region-density: $(BUILD)/place.odb
 	DATABASE=$(BUILD)/place.odb OUT=$(BUILD)/place_regions.txt openroad -exit -no_init scripts/region_density.tcl
@@ -572,6 +639,6 @@ vectors:
 	python3 model/generate_vectors.py
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(COMPACT)
+	rm -rf $(BUILD) $(ECO) $(COMPACT) $(R1P2)
 
 FORCE:

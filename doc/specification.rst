@@ -1171,3 +1171,120 @@ Release 2.0 is signed off with the kit's main and extra DRC rules. Release
 1.1's GDS was run once against both (``make eco-fulldeck``, runs/fulldeck.rst),
 and any marker found there that lies in release 1.0's layout is designed out
 of release 2.0.
+
+12 Release 1.2
+==============
+
+12.1 Change
+-----------
+
+Release 1.2 is release 1.1 in release 1.0's outline with ``u_buf1`` and
+``u_buf2`` apart. Releases 1.0 and 1.1 place the two macros back to back at
+y = 842.04 um, and the kit's main rules then report 1,288 M2.b and 258 NW.b1
+markers inside the two outlines (runs/fulldeck.rst), which sign-off's drc
+does not count. Release 1.2 is the hand-off for a chip in the outline of
+section 8.1. Its function, RTL and bench are release 1.1's, built by ``make
+eco-source`` from ``eco/``, with ``LANES`` = 1 and the five macros at full
+size. The die, the core, the margin and every pin are release 1.1's, so its
+LEF replaces release 1.1's at the chip without moving a wire.
+
+Release 1.2 is laid out anew from the release 1.1 synthesis
+(``build/eco/synth.v``) with release 1.0's stage scripts and the settings of
+``flow/r1p2/config.tcl``, in its own build folder ``build/r1p2``, as release
+2.0 is. A placement and routing ECO on the routed release 1.1 database was
+the other way open. It would have had to move ``u_buf2`` and ``u_buf3`` (or
+take a row from channel C2), clear the routed wires and Metal5 straps that
+the moved outlines then cover, rebuild the straps and the tree branches to
+the moved macros and legalize the displaced channel rows with the rest held.
+Laying out anew reuses a flow that release 2.0 has signed off from the same
+netlist and rebuilds grid, tree and repair consistently with the new places,
+for about 45 minutes of run time. The trial of that way at global routing
+(runs/r1p2.rst, trial M1) decided it.
+
+Every target of sections 6 to 9 holds for release 1.2. Its limits are
+release 1.0's with two more bars: a die 1.49 to 1.51 times as wide as tall,
+and the kit's extra DRC rules on every sign-off run. Sign-off's ``frozen``
+check holds the ports, pins, pin order and outline to the release 1.1
+database.
+
+12.2 Macro places
+-----------------
+
+Two rules set the gap between ``u_buf1`` and ``u_buf2``. Both macros reach
+their outlines with Metal2 and with n-well. M2.b asks for 0.21 um between
+Metal2 shapes, and NW.b1 for 1.8 um between n-wells of different nets, so
+the gap must be at least 1.8 um. The macros stay on the row grid, so the gap
+is one row, 3.78 um. ``u_buf0`` and ``u_buf1`` keep their places, and
+``u_buf2``, channel C2 and ``u_buf3`` move one row south. The table gives the
+lower left corners (orientations as in section 8.2).
+
+===============  =========================  =========================
+Macro            Releases 1.0 and 1.1 (um)  Release 1.2 (um)
+===============  =========================  =========================
+``u_buf0``       (180.90, 1,112.76)         (180.90, 1,112.76)
+``u_buf1``       (180.90, 842.04)           (180.90, 842.04)
+``u_buf2``       (180.90, 650.70)           (180.90, 646.92)
+``u_buf3``       (180.90, 379.98)           (180.90, 376.20)
+``u_coef``       (1,081.38, 1,239.74)       (1,081.38, 1,239.74)
+===============  =========================  =========================
+
+The column is 927.9 um tall instead of 924.1 um, and the area below it loses
+one row. The 3.78 um gap lies inside both macros' 10 um halos, so it holds no
+row, and no cell or pin is placed there. The floorplan check holds the gap
+(``column_gap``, at least 1.8 um), and its fault case fails once ``u_buf2``
+abuts ``u_buf1`` again.
+
+12.3 Channels
+-------------
+
+Channel C1 keeps its place and C2 moves with its macros, and both keep 79.38
+um and 15 rows between the halos. The floorplan places each macro's read
+registers and pin buffers in the rows next to its pins as in section 8.2, so
+the read paths from ``A_DOUT`` to the read registers and the wires from the
+pin buffers to the macro inputs have release 1.0's lengths. The beamformer
+pins keep release 1.1's places, from y = 513.7 to 571.6 um, and C2's middle
+lies 3.78 um lower against them.
+
+Release 1.1's own cells in C2 (its ECO cells and repair buffers) do not carry
+over, since release 1.2 is placed anew. Hold repair on the macro inputs
+(about 0.85 ns of hold at the fast corner, section 9) is done again by the
+flow's repair, with the same distances from the pin buffers to the pins, so
+the channels are expected to take about release 1.0's number of hold-repair
+cells.
+
+12.4 Pins
+---------
+
+Every pin keeps release 1.1's edge, layer, place and size. The pin plan
+``flow/compact/pins_release_1p1.txt`` lists them from release 1.1's database,
+and ``flow/compact/pins.tcl`` maps it onto the die. With release 1.1's die,
+core and ingress strip that map is the identity, and every place lies on its
+layer's track. ``clk`` keeps release 1.1's place at x = 1,360.8 um, which
+release 1.0 chose below its register population, and is not moved again.
+``make pin-order`` holds the routed release 1.2 database to release 1.1's
+edges, order and places, and fails once two pins swap or one pin moves by a
+track.
+
+12.5 Power grid
+---------------
+
+The grid is release 1.0's. The TopMetal1 stripes follow the die and keep
+their places, and the Metal5 straps across each macro's Metal4 supply pins
+are built from the macros' new places, so ``u_buf2`` and ``u_buf3`` keep the
+same straps 3.78 um lower. Release 1.1 measured 0.049% static drop, so
+release 1.2 is expected within 0.01% of it, far inside the 3% limit.
+
+12.6 Clock tree
+---------------
+
+The tree is built as in section 8.4, with release 1.0's floor of 2.15 ns and
+reach of 300 um, from ``clk`` at release 1.1's place. The clock pins of
+``u_buf2`` and ``u_buf3`` lie 3.78 um farther from the root, which moves
+their leaf nets by less than 1 ps. The read registers of C2 move with them.
+
+12.7 Full DRC deck
+------------------
+
+Every sign-off run of release 1.2 runs the kit's main and extra DRC rules.
+``make drc-markers`` reads every report of that run, the markers inside the
+macros' outlines too, and must find none.

@@ -59,3 +59,30 @@ in the README and in ``signoff/pending``.
 Release 2.0 places ``u_buf1`` and ``u_buf2`` one row (3.78 um) apart
 (specification, section 11.3), and ``make drc-markers`` fails its sign-off run
 on any marker, inside the macros too.
+
+Release 1.2 keeps release 1.0's outline and places ``u_buf1`` and ``u_buf2``
+one row apart as well (specification, section 12), and its sign-off runs the
+main and extra rules on every run.
+
+3 Sign-off's drc tried again
+============================
+
+Run X2 ran sign-off's ``drc`` once more on F7's release 1.1 GDS with
+``signoff`` 1.6d and ``signoff/lazurite_eco.toml`` (main rules only, 659 s):
+
+.. code-block:: text
+
+   signoff run signoff/lazurite_eco.toml -j 4 --only drc --out build/signoff/retry_eco_drc
+   PASS  drc          3 of 3 items passed, 659 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist (the kit's)
+
+``scripts/drc_markers.py`` on that run's reports found the same markers:
+
+.. code-block:: text
+
+   3 reports, 1546 markers
+   FAIL  M2.b  1288 markers, u_buf1+u_buf2
+   FAIL  NW.b1  258 markers, u_buf1+u_buf2
+
+Sign-off still counts no marker inside the kit's macros, so the 'tool:' rows
+of releases 1.0 and 1.1 in ``signoff/pending`` stay.

@@ -28,9 +28,12 @@ proc macro {pattern} {
 # Settings
 # -----------------------------------------------------------------------------
 
-# Starting utilization of the specification: section 8.1 for release 1.0,
-# section 11.2 for release 2.0 (VARIANT=compact)
-set compact          [expr {[info exists ::env(VARIANT)] && $::env(VARIANT) eq "compact"}]
+# Starting utilization of the specification: section 8.1 for releases 1.0
+# and 1.2, section 11.2 for release 2.0 (VARIANT=compact). Releases 2.0 and
+# 1.2 keep u_buf1 and u_buf2 apart (VARIANT=compact or r1p2).
+set variant          [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : ""}]
+set compact          [expr {$variant eq "compact"}]
+set apart            [expr {$variant in {compact r1p2}}]
 set spec_utilization [expr {$compact ? 0.66 : 0.53}]
 
 target settings_utilization [expr {$utilization == $spec_utilization}]  "flow utilization $utilization"
@@ -93,10 +96,10 @@ target channels [expr {$channel1 >= 75 && $channel1 <= 85 && $channel2 >= 75 && 
 target column [expr {[$buffer0 yMax] == [$core yMax] && [$buffer1 xMin] == [$buffer0 xMin]
                      && [$buffer2 xMin] == [$buffer0 xMin] && [$buffer3 xMin] == [$buffer0 xMin]}] \
   "line buffers in one column from the north edge"
-# Release 2.0 keeps u_buf1 and u_buf2 apart, since their n-wells and
-# Metal2 break NW.b1 and M2.b where they abut
+# Releases 2.0 and 1.2 keep u_buf1 and u_buf2 apart, since their n-wells
+# and Metal2 break NW.b1 and M2.b where they abut
 set column_space [expr {([$buffer1 yMin] - [$buffer2 yMax]) / double($dbu)}]
-target column_gap [expr {abs($column_space - $column_gap) < 0.001 && (!$compact || $column_space >= 1.8)}] \
+target column_gap [expr {abs($column_space - $column_gap) < 0.001 && (!$apart || $column_space >= 1.8)}] \
   [format "u_buf1 %.2f um above u_buf2 (flow %.2f um)" $column_space $column_gap]
 target coef_north [expr {[$coef yMax] == [$core yMax] && [$coef xMin] > [$buffer0 xMax]}] \
   "u_coef on the north edge, east of the column"

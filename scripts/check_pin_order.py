@@ -1,17 +1,20 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_pin_order.py  Release 2.0's pins against release 1.1's
+# check_pin_order.py  Release 2.0's or 1.2's pins against release 1.1's
 # =============================================================================
 """Hold a layout's pins to release 1.1's edges and order.
 
-python3 scripts/check_pin_order.py --release R.txt --plan P.txt --layout L.txt [--fault swap]
+python3 scripts/check_pin_order.py --release R.txt --plan P.txt --layout L.txt [--places] [--fault swap|shift]
 
 Each file is a list that scripts/pin_order.tcl wrote: R from release 1.1's
 routed database, P the plan that the floorplan read (committed), L from the
 layout under check. The check passes when the plan equals R pin for pin,
 when L holds the same pins as R, each on the same edge and layer, and when
-the order along every edge is the same. With --fault swap the first two
-west pins of L change places, so the check must fail.
+the order along every edge is the same. With --places (release 1.2, in
+release 1.1's die) every pin of L must also lie where release 1.1 has it.
+With --fault swap the first two west pins of L change places, and with
+--fault shift the first west pin of L moves one track north, so the check
+must fail.
 """
 
 import argparse
@@ -48,7 +51,8 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--layout", required=True)
-    parser.add_argument("--fault", choices=["swap"])
+    parser.add_argument("--places", action="store_true")
+    parser.add_argument("--fault", choices=["swap", "shift"])
     args = parser.parse_args()
 
     release = read(args.release)
@@ -58,6 +62,10 @@ def main():
         west = [i for i, pin in enumerate(layout) if pin[1] == "west"]
         first, second = west[0], west[1]
         layout[first], layout[second] = layout[second], layout[first]
+    elif args.fault == "shift":
+        first = next(i for i, pin in enumerate(layout) if pin[1] == "west")
+        name, edge, layer, x, y = layout[first]
+        layout[first] = (name, edge, layer, x, y + 0.42)
 
     results = []
 
@@ -79,6 +87,13 @@ def main():
     moved = sorted(name for name in set(release_pins) & set(layout_pins)
                    if release_pins[name][1:3] != layout_pins[name][1:3])
     target("edges", not moved, f"{len(moved)} pins on another edge or layer {moved[:5]}")
+
+    if args.places:
+        shifted = sorted(name for name in set(release_pins) & set(layout_pins)
+                         if abs(release_pins[name][3] - layout_pins[name][3]) > 1e-3
+                         or abs(release_pins[name][4] - layout_pins[name][4]) > 1e-3)
+        target("places", len(layout_pins) == len(release_pins) and not shifted,
+               f"{len(shifted)} pins away from release 1.1's place {shifted[:5]}")
 
     for edge in EDGES:
         before = order(release, edge)

@@ -18,9 +18,10 @@ set die_margin      30.24
 # 150 um: a strip of 48 um (100 sites) west of the column
 set ingress_strip   48.0
 
-# u_buf1 and u_buf2 abut in release 1.0, where their n-wells meet and the
-# extra rules' NW.b1 (1.8 um between wells of different nets) fails along
-# the edge. One row of space keeps them apart.
+# u_buf1 and u_buf2 abut in release 1.0, where the kit's main rules fail
+# along the edge: M2.b (Metal2 spacing), and NW.b1 (1.8 um between n-wells
+# of different nets) where their n-wells meet. One row of space keeps them
+# apart.
 set column_gap      3.78
 
 # Pins on release 1.1's edges in release 1.1's order (flow/compact/pins.tcl)
