@@ -493,6 +493,11 @@ $(addprefix r1p2-,$(RELAID_TARGETS)): r1p2-%: $(ECO)/synth.v
 compact-signoff: compact-signoff-run compact-own-checks
 r1p2-signoff: r1p2-signoff-run r1p2-own-checks
 
+# These checks judge a laid-anew release only, so without VARIANT they fail
+# instead of passing on nothing
+pin-order pin-order-fault drc-markers drc-markers-fault check-floorplan-gap-fault $(addprefix relaid-,$(RELAID_TARGETS)):
+	@echo "make $@ checks release 2.0 or 1.2: run make compact-own-checks or r1p2-own-checks, or set VARIANT"; exit 1
+
 # The pin plan that both floorplans read, written from the release 1.1
 # database and committed; make pin-order holds it to that database on
 # every sign-off
@@ -576,7 +581,7 @@ pin-order: $(BUILD)/final.odb $(ECO)/final.odb
 	  --layout $(CHECKS)/pins.txt $(PIN_PLACES) | tee $(CHECKS)/pin_order.txt
 
 # The check must fail once two pins of one edge change places, and in
-# release 1.2 once one pin moves by a track
+# release 1.2 once one pin moves by a track or grows
 pin-order-fault: pin-order
 	@if python3 scripts/check_pin_order.py --release $(CHECKS)/pins_release_1p1.txt --plan flow/compact/pins_release_1p1.txt \
 	  --layout $(CHECKS)/pins.txt $(PIN_PLACES) --fault swap > $(CHECKS)/pin_order_fault.txt 2>&1; then \
@@ -587,6 +592,10 @@ ifneq ($(PIN_PLACES),)
 	  --layout $(CHECKS)/pins.txt $(PIN_PLACES) --fault shift > $(CHECKS)/pin_place_fault.txt 2>&1; then \
 	  echo "check_pin_order passed a pin one track off"; exit 1; fi
 	@grep "FAIL  places  1 pins away" $(CHECKS)/pin_place_fault.txt
+	@if python3 scripts/check_pin_order.py --release $(CHECKS)/pins_release_1p1.txt --plan flow/compact/pins_release_1p1.txt \
+	  --layout $(CHECKS)/pins.txt $(PIN_PLACES) --fault widen > $(CHECKS)/pin_size_fault.txt 2>&1; then \
+	  echo "check_pin_order passed a wider pin"; exit 1; fi
+	@grep "FAIL  places  1 pins away" $(CHECKS)/pin_size_fault.txt
 endif
 
 # Every marker of the release's sign-off DRC, those inside the kit's macros

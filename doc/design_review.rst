@@ -18,7 +18,13 @@ of the release 2.0 plan (specification, section 11), in which each region's
 density, the pins per edge, the SRAM read paths and the combiner's operand
 paths at the new distances, the clock tree and the IR drop were worked
 through the plan and the first trial layout (K4), and from the full-deck DRC
-run of release 1.1 (X1). Bench runs are named by their ``+test=`` argument.
+run of release 1.1 (X1). Rows Y1 to Y14 come from the review of the release
+1.2 plan (specification, section 12), in which the moved macros' pin access
+and supply straps, the channel rows against the cells that release 1.1
+placed there, the SRAM read paths and clock leaves at the new distances, the
+gap against the two rules and the IR drop were worked through the plan, the
+release 1.1 database and the databases of trial M2. Bench runs are named by
+their ``+test=`` argument.
 
 +------+------------------------------------------+----------+----------------------------------------+--------------------------------+
 | ID   | Failing case                             | Severity | Fix                                    | Covered by                     |
@@ -218,6 +224,83 @@ run of release 1.1 (X1). Bench runs are named by their ``+test=`` argument.
 |      | markers, which sign-off's drc does not   |          |                                        |                                |
 |      | count inside the macros (X1).            |          |                                        |                                |
 +------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y1   | Section 12.3 put the beamformer pins at  | low      | The range is corrected.                | make r1p2-own-checks           |
+|      | y 513.7 to 571.6 um, the place they have |          |                                        | (pin-order, places)            |
+|      | in release 2.0. In release 1.1 and 1.2   |          |                                        |                                |
+|      | they lie at 638.3 to 696.3 um beside     |          |                                        |                                |
+|      | u_buf2.                                  |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y2   | Section 12.3 gave both channels 15 rows. | low      | Rows are stated per channel, in        | floorplan check (channels),    |
+|      | C1 has 14 rows in every release and C2   |          | sections 8.2 and 12.3.                 | place_channels.txt             |
+|      | 15, and 79.38 um is the distance between |          |                                        |                                |
+|      | the macros, not between the halos.       |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y3   | Section 12.3 looked for release 1.1's    | low      | The paragraph names where they lie and | make region-density on release |
+|      | ECO cells in C2. None of the 282 lies in |          | the fill of the area below the column  | 1.2                            |
+|      | a channel: 143 lie east of the column    |          | (8.5%).                                |                                |
+|      | and 139 below it, the area that loses a  |          |                                        |                                |
+|      | row.                                     |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y4   | Section 12.3 gave the macros' 0.85 ns    | medium   | The quote is corrected, and the        | sign-off slack at fast,        |
+|      | hold at the fast corner (section 9 gives |          | channels' hold cells of releases 1.1   | runs/r1p2.rst                  |
+|      | it at the slow one) and expected release |          | and 1.2 are counted from the final     |                                |
+|      | 1.0's count of hold cells in the         |          | databases.                             |                                |
+|      | channels with no number.                 |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y5   | Section 12.6 moved the clock pins of     | high     | Section 12.6 states that the tree      | make clock-tree at every       |
+|      | u_buf2 and u_buf3 away from clk by 3.78  |          | follows the new places, and the tree   | corner, sign-off hold          |
+|      | um with under 1 ps of effect. They come  |          | and the macro inputs are judged on the |                                |
+|      | nearer, and the tree is built anew: the  |          | routed layout.                         |                                |
+|      | line buffer's gate lies in C2 and its    |          |                                        |                                |
+|      | leaves in C1, and an estimate from       |          |                                        |                                |
+|      | placement parasitics put hold into       |          |                                        |                                |
+|      | u_buf3 at +0.018 ns.                     |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y6   | make pin-order and make drc-markers had  | high     | Without VARIANT these targets fail     | make pin-order (exit 2)        |
+|      | no rule without VARIANT, so both passed  |          | with a message, and the text names     |                                |
+|      | on nothing with exit 0.                  |          | make r1p2-own-checks.                  |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y7   | Section 12.4 said every pin keeps its    | medium   | scripts/pin_order.tcl writes each      | make r1p2-own-checks           |
+|      | size, but the pin check compared the     |          | pin's size and the check compares it   | (pin-order, pin-order-fault)   |
+|      | centre only.                             |          | with --places; a fault case grows one  |                                |
+|      |                                          |          | pin by 0.1 um.                         |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y8   | Section 12.1 cited trial M1 for the      | low      | The text says that the ECO was judged  | runs/r1p2.rst                  |
+|      | choice of laying out anew, while M1      |          | from its steps and not tried, and that |                                |
+|      | failed timing and no ECO was tried.      |          | M2 was kept.                           |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y9   | Section 8.2 still gave the ingress band  | low      | Section 8.2 names the 150 um of        | trial M2                       |
+|      | as 50 um, which release 1.2 widens to    |          | releases 2.0 and 1.2.                  |                                |
+|      | 150 um.                                  |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y10  | flow/scan.tcl takes the 3.78 um gap for  | low      | Kept, since the box lies over macros   | review of flow/scan.tcl, trial |
+|      | a channel and asks for an inverted guide |          | and halos that hold no row, and        | M2                             |
+|      | box, which becomes a 46.5 um box over    |          | changing flow/scan.tcl would move      |                                |
+|      | both macros and their halos.             |          | release 2.0's placement, which has the |                                |
+|      |                                          |          | same box.                              |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y11  | Section 12.5 said u_buf2 and u_buf3 keep | low      | The text is corrected.                 | sign-off grid and ir           |
+|      | release 1.1's straps 3.78 um lower.      |          |                                        |                                |
+|      | Release 1.1 lacks one strap on each side |          |                                        |                                |
+|      | of the abutting edge, and release 1.2    |          |                                        |                                |
+|      | has 13 VDD and 13 VSS straps on every    |          |                                        |                                |
+|      | 512x64 macro.                            |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y12  | Section 12.5 expected the drop within    | low      | The bar (3%) and release 1.1's figures | sign-off ir                    |
+|      | 0.01% of release 1.1's 0.049% with no    |          | are given as the reference, and        |                                |
+|      | derivation.                              |          | sign-off's ir gives the figure.        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y13  | Nothing told the chip what release 1.2   | medium   | doc/integration.rst section 14 and the | doc/integration.rst, section   |
+|      | changes for it, and its ID register      |          | README state release 1.2, its views    | 14                             |
+|      | reads as release 1.1's.                  |          | and figures, and that the ID reads     |                                |
+|      |                                          |          | 0x4C43_0201 as in release 1.1.         |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Y14  | Section 12.2 said the gap holds nothing. | medium   | Section 12.2 allows routing in the gap | sign-off drc with the extra    |
+|      | The router runs three Metal3 nets and    |          | at the obstructions' spacing, and the  | rules, make drc-markers        |
+|      | one Metal5 net along it, 0.38 um from    |          | full deck judges it.                   |                                |
+|      | u_buf2's outline at the closest.         |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+
 
 2 Results from the routed layout
 ================================

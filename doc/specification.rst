@@ -697,7 +697,8 @@ the pin is held as well. The controls lie in the middle of the 784 um pin
 edge, 400 um from the nearest channel mouth, so a driver left to the placer
 would drive 400 um of wire into the pin. The 64 read registers of a macro
 (16.8 um wide at a 12 um pin pitch) take two rows and the buffers a third, so
-three of the 15 rows of a channel belong to each of its two macros.
+three of the rows of a channel (14 in C1, 15 in C2) belong to each of its two
+macros.
 
 Global placement sees blockages over the areas that the plan gives to other
 logic, and they are removed again before legalization, so that repair and the
@@ -712,7 +713,8 @@ West strip, but the ingress band       the ingress
 Middle rows of each channel            the macros' interface cells
 =====================================  =====================================
 
-The ingress band reaches 50 um beyond the beamformer pins on either side. In a
+The ingress band reaches 50 um beyond the beamformer pins on either side
+(150 um in releases 2.0 and 1.2, sections 11.3 and 12.3). In a
 channel the blockage leaves the halo and four rows free next to each macro.
 
 The bus corner is 200 × 150 um at the column's south-east end, next to the
@@ -1185,8 +1187,9 @@ markers inside the two outlines (runs/fulldeck.rst), which sign-off's drc
 does not count. Release 1.2 is the hand-off for a chip in the outline of
 section 8.1. Its function, RTL and bench are release 1.1's, built by ``make
 eco-source`` from ``eco/``, with ``LANES`` = 1 and the five macros at full
-size. The die, the core, the margin and every pin are release 1.1's, so its
-LEF replaces release 1.1's at the chip without moving a wire.
+size, so the ID register reads 0x4C43_0201 as in release 1.1. The die, the
+core, the margin and every pin are release 1.1's, so its LEF replaces
+release 1.1's at the chip without moving a wire.
 
 Release 1.2 is laid out anew from the release 1.1 synthesis
 (``build/eco/synth.v``) with release 1.0's stage scripts and the settings of
@@ -1195,11 +1198,12 @@ Release 1.2 is laid out anew from the release 1.1 synthesis
 the other way open. It would have had to move ``u_buf2`` and ``u_buf3`` (or
 take a row from channel C2), clear the routed wires and Metal5 straps that
 the moved outlines then cover, rebuild the straps and the tree branches to
-the moved macros and legalize the displaced channel rows with the rest held.
+the moved macros and legalize the displaced cells with the rest held.
 Laying out anew reuses a flow that release 2.0 has signed off from the same
 netlist and rebuilds grid, tree and repair consistently with the new places,
-for about 45 minutes of run time. The trial of that way at global routing
-(runs/r1p2.rst, trial M1) decided it.
+for about 45 minutes of run time. The ECO was judged from these steps and
+not tried. Trial M2, laid out anew, met setup at placement and was kept
+(runs/r1p2.rst).
 
 Every target of sections 6 to 9 holds for release 1.2. Its limits are
 release 1.0's with two more bars: a die 1.49 to 1.51 times as wide as tall,
@@ -1211,12 +1215,12 @@ database.
 -----------------
 
 Two rules set the gap between ``u_buf1`` and ``u_buf2``. Both macros reach
-their outlines with Metal2 and with n-well. M2.b asks for 0.21 um between
-Metal2 shapes, and NW.b1 for 1.8 um between n-wells of different nets, so
-the gap must be at least 1.8 um. The macros stay on the row grid, so the gap
-is one row, 3.78 um. ``u_buf0`` and ``u_buf1`` keep their places, and
-``u_buf2``, channel C2 and ``u_buf3`` move one row south. The table gives the
-lower left corners (orientations as in section 8.2).
+their facing outlines with Metal2 and with n-well. M2.b asks for 0.21 um
+between Metal2 shapes, and NW.b1 for 1.8 um between n-wells of different
+nets, so the gap must be at least 1.8 um. The macros stay on the row grid,
+so the gap is one row, 3.78 um. ``u_buf0`` and ``u_buf1`` keep their places,
+and ``u_buf2``, channel C2 and ``u_buf3`` move one row south. The table gives
+the lower left corners (orientations as in section 8.2).
 
 ===============  =========================  =========================
 Macro            Releases 1.0 and 1.1 (um)  Release 1.2 (um)
@@ -1228,29 +1232,42 @@ Macro            Releases 1.0 and 1.1 (um)  Release 1.2 (um)
 ``u_coef``       (1,081.38, 1,239.74)       (1,081.38, 1,239.74)
 ===============  =========================  =========================
 
-The column is 927.9 um tall instead of 924.1 um, and the area below it loses
-one row. The 3.78 um gap lies inside both macros' 10 um halos, so it holds no
-row, and no cell or pin is placed there. The floorplan check holds the gap
-(``column_gap``, at least 1.8 um), and its fault case fails once ``u_buf2``
-abuts ``u_buf1`` again.
+The column is 927.9 um tall instead of 924.1 um, and the area below it keeps
+88 of its 89 rows. The 3.78 um gap lies inside both macros' 10 um halos, so
+it holds no row, cell or pin. The router may run wires through it on Metal3
+and Metal5, at the spacing that the macros' obstructions ask for. The
+floorplan check holds the gap (``column_gap``, at least 1.8 um), and its
+fault case fails once ``u_buf2`` abuts ``u_buf1`` again.
 
-12.3 Channels
--------------
+12.3 Channels and placement
+---------------------------
 
-Channel C1 keeps its place and C2 moves with its macros, and both keep 79.38
-um and 15 rows between the halos. The floorplan places each macro's read
-registers and pin buffers in the rows next to its pins as in section 8.2, so
-the read paths from ``A_DOUT`` to the read registers and the wires from the
-pin buffers to the macro inputs have release 1.0's lengths. The beamformer
-pins keep release 1.1's places, from y = 513.7 to 571.6 um, and C2's middle
-lies 3.78 um lower against them.
+Channel C1 keeps its place and C2 moves with its macros. Both are 79.38 um
+between the macros, with 14 rows in C1 and 15 in C2 outside the halos, as in
+release 1.0. The floorplan places each macro's read registers and pin
+buffers in the rows next to its pins as in section 8.2, so the read paths
+from ``A_DOUT`` to the read registers and the wires from the pin buffers to
+the macro inputs have release 1.0's lengths. The beamformer pins keep
+release 1.1's places, from y = 638.3 to 696.3 um beside ``u_buf2``, now
+31 um above the middle of C2 instead of 27 um.
 
-Release 1.1's own cells in C2 (its ECO cells and repair buffers) do not carry
-over, since release 1.2 is placed anew. Hold repair on the macro inputs
-(about 0.85 ns of hold at the fast corner, section 9) is done again by the
-flow's repair, with the same distances from the pin buffers to the pins, so
-the channels are expected to take about release 1.0's number of hold-repair
-cells.
+Global placement sees release 1.0's guides (section 8.2) with one change.
+The ingress band in the west strip reaches 150 um beyond the beamformer pins
+on either side instead of 50 um, as in release 2.0. With 50 um the placer
+split the ingress's control logic between the west strip and the east mouth
+of C2, and its paths from ``bf_line`` crossed the column up to three times
+(trial M1, -2.261 ns after placement). With 150 um its registers lie together
+in the strip beside their pins (trial M2, +0.002 ns).
+
+Release 1.1's ECO cells lie east of the column and below it, none in the
+channels, and release 1.1's channels hold release 1.0's cells. Release 1.2
+places every cell anew, and the area below the column, which loses a row,
+was 8.5% filled in release 1.1. The macro inputs' hold times (0.85 ns for
+address and control at the slow corner, 0.41 ns for write data at the fast
+corner, section 9) are met by the flow's hold repair as in release 1.0, with
+the same wires from the pin buffers to the pins. ``make region-density``
+gives the cells by region, and runs/r1p2.rst compares the hold cells in the
+channels with release 1.1's.
 
 12.4 Pins
 ---------
@@ -1261,30 +1278,37 @@ and ``flow/compact/pins.tcl`` maps it onto the die. With release 1.1's die,
 core and ingress strip that map is the identity, and every place lies on its
 layer's track. ``clk`` keeps release 1.1's place at x = 1,360.8 um, which
 release 1.0 chose below its register population, and is not moved again.
-``make pin-order`` holds the routed release 1.2 database to release 1.1's
-edges, order and places, and fails once two pins swap or one pin moves by a
-track.
+``make r1p2-own-checks`` holds the routed release 1.2 database to release
+1.1's edges, order, places and sizes (``pin-order``), and its fault cases fail
+once two pins swap, one pin moves by a track or one pin grows by 0.1 um.
 
 12.5 Power grid
 ---------------
 
 The grid is release 1.0's. The TopMetal1 stripes follow the die and keep
-their places, and the Metal5 straps across each macro's Metal4 supply pins
-are built from the macros' new places, so ``u_buf2`` and ``u_buf3`` keep the
-same straps 3.78 um lower. Release 1.1 measured 0.049% static drop, so
-release 1.2 is expected within 0.01% of it, far inside the 3% limit.
+their places. The Metal5 straps across each macro's Metal4 supply pins are
+built from the macros' places, so ``u_buf2`` and ``u_buf3`` get their straps
+3.78 um lower. Where the macros abut in release 1.1, the grid leaves out one
+strap on each side of the shared edge. With the gap every 512×64 macro gets
+13 VDD and 13 VSS straps. The static drop must stay within 3% on each rail,
+and release 1.1 measured 0.049% on ``VDD`` and 0.034% on ``VSS``. The grid
+gives the moved macros the same straps and stripes as the others, so no
+more drop is expected near them.
 
 12.6 Clock tree
 ---------------
 
 The tree is built as in section 8.4, with release 1.0's floor of 2.15 ns and
 reach of 300 um, from ``clk`` at release 1.1's place. The clock pins of
-``u_buf2`` and ``u_buf3`` lie 3.78 um farther from the root, which moves
-their leaf nets by less than 1 ps. The read registers of C2 move with them.
+``u_buf2`` and ``u_buf3`` lie 3.78 um nearer to the root, and the tree
+builder places the line buffer's gate and leaves anew, so their arrivals
+follow the new tree rather than release 1.1's. ``make clock-tree`` holds the
+tree to 2.7 ns insertion and 0.6 ns skew at every corner, and sign-off's
+hold check covers the macro inputs.
 
 12.7 Full DRC deck
 ------------------
 
 Every sign-off run of release 1.2 runs the kit's main and extra DRC rules.
-``make drc-markers`` reads every report of that run, the markers inside the
-macros' outlines too, and must find none.
+``make r1p2-own-checks`` reads every report of that run, the markers inside
+the macros' outlines too (``drc-markers``), and must find none.

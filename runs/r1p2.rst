@@ -55,13 +55,13 @@ release 2.0's 150 um (``flow/r1p2/config.tcl``), with nothing else changed.
 Its 16 ingress registers then lay together in the west strip at x 82.6 to
 138.2 um and y 544.3 to 638.8 um, beside their pins:
 
-=====================  ==========  ==========  =========
-Stage                  WNS (ns)    TNS (ns)    Hold (ns)
-=====================  ==========  ==========  =========
-Placement, M1          -2.261      -13.902     -0.556
-Placement, M2          +0.002      0.000       -0.547
-Placement, release 1.0 -0.001      -0.001      -0.575
-=====================  ==========  ==========  =========
+=======================  ==========  ==========  =========
+Placement                WNS (ns)    TNS (ns)    Hold (ns)
+=======================  ==========  ==========  =========
+M1                       -2.261      -13.902     -0.556
+M2                       +0.002      0.000       -0.547
+Release 1.0 (F8)         -0.001      -0.001      -0.575
+=======================  ==========  ==========  =========
 
 Hold at placement is before any hold repair. M2 met setup at placement as
 release 1.0 does, and laying out anew was kept. No ECO on the routed release

@@ -137,6 +137,18 @@ build ended ``SIGNOFF PASS lazurite_compact: 30 passed``. That run leaves the
 extra DRC rules out, as ``signoff`` does at release for a design of over
 10,000 cells, so the extra rules count from F8's own sign-off.
 
+A further clean run at ``a221e1c``, the last commit of release 2.0's
+records, was reported as one ``make -k signoff RECORD=--record`` in a fresh
+clone with an empty build folder on 14 threads, in 109 minutes. It ended
+``releases 1.0 and 1.1: exit 0, release 2.0 sign-off: exit 0, own checks:
+exit 0``, with ``SIGNOFF PASS lazurite: 29 passed``, ``SIGNOFF PASS
+lazurite_eco: 30 passed`` and ``SIGNOFF PASS lazurite_compact: 29 passed``,
+every fault case failing as it must (``drc-markers-fault`` with ``FAIL  M2.b
+1 markers, u_buf1``) and ``runs/signoff.csv`` written back unchanged. Its
+build folder and logs are not on this machine, so these lines are as
+reported and were not read here. Run F9 (section 4) rebuilt release 2.0
+again from a clean checkout at its final commit, with the other releases.
+
 Open for release 2.0: the hold margin of +0.027 ns at fast on ``bf_data[48]``
 is met but small, and the items listed for all releases in the README.
 

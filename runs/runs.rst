@@ -79,6 +79,14 @@ K8     2.0, clock floor, reach    clock tree  -0.051     -0.076      +0.026     
 F8     ``e004684``, release 1.0   sign-off    +0.261     0.0         +0.043     --        0      789,476       releases.rst
 F8     ``e004684``, release 1.1   sign-off    +0.261     0.0         +0.044     --        0      791,987       releases.rst
 F8     ``e004684``, release 2.0   sign-off    +0.287     0.0         +0.027     --        0      795,281       compact.rst
+X2     F7's release 1.1 GDS       sign-off    --         --          --         --        0      --            fulldeck.rst
+M1     1.2, ingress band 50 um    placement   -2.261     -13.902     -0.556     --        --     1,374,937     r1p2.rst
+M1     1.2, ingress band 50 um    clock tree  -3.136     -21.254     +0.051     --        --     --            r1p2.rst
+M1     1.2, ingress band 50 um    global rt.  -1.459     -11.848     +0.032     0         --     --            r1p2.rst
+M2     1.2, ingress band 150 um   placement   +0.002     0.000       -0.547     --        --     1,374,260     r1p2.rst
+M2     1.2, ingress band 150 um   clock tree  +0.001     0.000       +0.050     --        --     --            r1p2.rst
+M2     1.2, ingress band 150 um   global rt.  +0.002     0.000       +0.051     0         --     --            r1p2.rst
+M2     1.2, ingress band 150 um   ECO         -0.016     -0.017      +0.033     --        0      --            r1p2.rst
 =====  =========================  ==========  =========  ==========  =========  ========  =====  ============  ==========================
 
 Area is the synthesized netlist with macros for T1, ``report_design_area``
@@ -97,4 +105,9 @@ routed in ``build/compact``. K8 changed the clock tree's padding floor and
 twin reach for release 2.0 and was routed before the run of record F8,
 which built all three releases from an empty build folder and gave K8's
 release 2.0 database again. Area for
-K4 to K6 at placement is ``report_design_area`` with the macros.
+K4 to K6, M1 and M2 at placement is ``report_design_area`` with the macros.
+X2 ran sign-off's ``drc`` alone on F7's release 1.1 GDS once more, and its
+0 again leaves out the 1,546 markers inside the macros. M1 and M2 are
+release 1.2's trials in ``build/r1p2`` (runs/r1p2.rst): M1 was stopped in
+detailed routing, and M2's ECO row gives the flow's own final figures on the
+layout that went to sign-off.
