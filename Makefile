@@ -79,7 +79,9 @@ $(eval $(call inputs,place,flow/place.tcl flow/wire_rc.tcl $(CONFIG) $(SDC) $(BU
 $(eval $(call inputs,cts,flow/cts.tcl flow/wire_rc.tcl $(CONFIG) $(SDC) $(BUILD)/place.odb))
 $(eval $(call inputs,groute,flow/groute.tcl flow/procs.tcl flow/wire_rc.tcl $(CONFIG) $(SDC) $(BUILD)/cts.odb))
 $(eval $(call inputs,droute,flow/droute.tcl flow/procs.tcl $(CONFIG) $(BUILD)/groute.odb))
-$(eval $(call inputs,eco,flow/eco_extract.tcl flow/eco.tcl flow/procs.tcl flow/wire_rc.tcl $(CONFIG) $(SDC) $(BUILD)/route.odb))
+# Release 1.2's ECO ends with flow/eco_cap.tcl
+ECO_CAP := $(if $(filter r1p2,$(VARIANT)),flow/eco_cap_extract.tcl flow/eco_cap.tcl)
+$(eval $(call inputs,eco,flow/eco_extract.tcl flow/eco.tcl flow/procs.tcl flow/wire_rc.tcl $(CONFIG) $(SDC) $(BUILD)/route.odb $(ECO_CAP)))
 $(eval $(call inputs,final,flow/final.tcl flow/procs.tcl $(CONFIG) $(SDC) $(BUILD)/eco.odb))
 $(eval $(call inputs,gds,flow/stream.py $(BUILD)/final.def))
 
@@ -116,6 +118,10 @@ $(BUILD)/route.odb: $(BUILD)/droute.inputs
 $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 	$(call run,eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 	$(call run,eco,$(OPENROAD) flow/eco.tcl)
+ifneq ($(ECO_CAP),)
+	$(call run,eco_cap_extract,$(OPENROAD) flow/eco_cap_extract.tcl)
+	$(call run,eco_cap,$(OPENROAD) flow/eco_cap.tcl)
+endif
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.inputs
 	$(call run,final,$(OPENROAD) flow/final.tcl)

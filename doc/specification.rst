@@ -1298,15 +1298,30 @@ more drop is expected near them.
 12.6 Clock tree
 ---------------
 
-The tree is built as in section 8.4, with release 1.0's floor of 2.15 ns and
-reach of 300 um, from ``clk`` at release 1.1's place. The clock pins of
-``u_buf2`` and ``u_buf3`` lie 3.78 um nearer to the root, and the tree
-builder places the line buffer's gate and leaves anew, so their arrivals
-follow the new tree rather than release 1.1's. ``make clock-tree`` holds the
-tree to 2.7 ns insertion and 0.6 ns skew at every corner, and sign-off's
-hold check covers the macro inputs.
+The tree is built as in section 8.4, with release 1.0's reach of 300 um,
+from ``clk`` at release 1.1's place. The clock pins of ``u_buf2`` and
+``u_buf3`` lie 3.78 um nearer to the root, and the tree builder places the
+line buffer's gate and leaves anew, so their arrivals follow the new tree
+rather than release 1.1's. The tree leaves placement deeper than release
+1.0's, with its deepest unpadded sink at 2.89 ns against 2.59 ns, and routing
+brings the early leaves 0.2 to 0.3 ns further below their placement
+estimates than the late ones. With release 1.0's floor of 2.15 ns the routed
+skew at slow was 0.601 ns (trial M2), so release 1.2 pads every leaf net to
+a floor of 2.35 ns at the slow corner. ``make clock-tree`` holds the tree to
+2.7 ns insertion and 0.6 ns skew at every corner, and sign-off's hold check
+covers the macro inputs.
 
-12.7 Full DRC deck
+12.7 Capacitance ECO
+--------------------
+
+A few register outputs in the west strip drive loads east of the column,
+and their routes over the macros leave ``repair_design`` no place for a
+buffer. Release 1.2's ECO stage therefore ends with ``flow/eco_cap.tcl``,
+which extracts the ECO database, puts an ``sg13g2_buf_8`` beside each driver
+over its capacitance limit for its loads more than 100 um away, legalizes
+only the new buffers and routes the changed nets again.
+
+12.8 Full DRC deck
 ------------------
 
 Every sign-off run of release 1.2 runs the kit's main and extra DRC rules.

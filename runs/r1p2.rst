@@ -66,3 +66,58 @@ Release 1.0 (F8)         -0.001      -0.001      -0.575
 Hold at placement is before any hold repair. M2 met setup at placement as
 release 1.0 does, and laying out anew was kept. No ECO on the routed release
 1.1 database was tried.
+
+2 Sign-off of M2
+================
+
+M2 was routed in ``build/r1p2`` (the ECO row of runs/runs.rst) and signed off
+with ``make r1p2-signoff-run RECORD=--record`` and ``make r1p2-own-checks``
+beside it. Sign-off ran in ``func`` and ``shift`` at every corner, with the
+kit's main and extra DRC rules, and failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 88 s
+           fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_line_buffer.delay_data[28]_reg/Q 312.6 fF (at most 300), u_line_buffer.delay_data[22]_reg/Q 301.3 fF (at most 300)
+   SIGNOFF FAIL lazurite_1p2 (not signed off): 29 passed; failed: electrical
+
+Both registers lie in the west strip and drive a multiplexer 830 um east of
+them, beyond the column. The flow's ECO stage had found them and 13 more
+nets over its 20% margin, and ``repair_design`` inserted no buffer on them,
+since their routes run over the macros. Setup was +0.248 ns at slow and hold
++0.071 ns at fast, drc found nothing with the extra rules, and ``make
+drc-markers`` read 0 markers in the 9 reports.
+
+Every own check passed but the clock tree at slow:
+
+.. code-block:: text
+
+   slow         4427 + 5   1.767 to 2.605     0.601  FAIL
+   typ          4427 + 5   1.121 to 1.681     0.412  PASS
+   fast         4427 + 5   0.755 to 1.172     0.313  PASS
+
+The earliest sinks once routed were the CORDIC's loop registers (2.004 ns
+late), three line-buffer macros and some calibration terms (up to 2.027 ns),
+and the latest the combiner's multiplier registers (2.605 ns). The tree had
+left placement with its deepest unpadded sink at 2.888 ns, against 2.586 ns
+in release 1.0, and the early sinks had read 2.20 to 2.34 ns there, above the
+floor of 2.15 ns, so none of them was padded.
+
+3 Trial M3
+==========
+
+M3 made two changes, each for one of M2's misses:
+
+- ``flow/eco_cap.tcl`` ends release 1.2's ECO stage. On the parasitics of the
+  ECO database (``flow/eco_cap_extract.tcl``) it puts an ``sg13g2_buf_8``
+  beside each driver over its capacitance limit for the loads more than
+  100 um away, legalizes the new buffers with every other cell held and
+  routes the changed nets. On M2's ECO database it added 2 buffers and
+  routed 4 nets with no DRC or antenna violation, in 6.7 minutes on four
+  threads. ``insert_buffer`` with a location stopped with a floating-point
+  exception in legalization, so the script builds the buffer in the
+  database.
+- The padding floor of the clock tree rises from 2.15 ns to 2.35 ns
+  (``flow/r1p2/config.tcl``). On M2's tree database 82 leaf nets with 353
+  sinks read below 2.35 ns, among them every sink that arrived before
+  2.03 ns once routed.

@@ -26,6 +26,14 @@ set clock_pin_moved 0
 # With release 1.0's band of 50 um, global placement split the ingress's
 # control logic between the west strip and the east mouth of C2, and its
 # paths from bf_line crossed the column up to three times (-2.26 ns after
-# placement, runs/r1p2.rst, trial L1). Release 2.0's band of 150 um keeps
+# placement, runs/r1p2.rst, trial M1). Release 2.0's band of 150 um keeps
 # the ingress beside its pins.
 set ingress_margin  150.0
+
+# The tree leaves placement deeper than release 1.0's (2.89 ns against 2.59 ns
+# for the deepest unpadded sink), and with release 1.0's floor of 2.15 ns
+# the routed skew at slow was 0.601 ns (trial M2). The leaves that arrived
+# earliest once routed (the CORDIC's loop registers, three macros and the
+# calibration terms, 2.00 to 2.03 ns) read 2.20 to 2.34 ns on placement
+# parasitics, so the floor of 2.35 ns pads all of them.
+set clock_leaf_floor_ns 2.35
