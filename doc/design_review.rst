@@ -373,3 +373,41 @@ runs/releases.rst).
 | W11  | No marker in the kit's DRC reports with the main and extra rules, inside   | met    |
 |      | the macros too (``make drc-markers``); ``u_buf1`` 3.78 um above ``u_buf2``.|        |
 +------+----------------------------------------------------------------------------+--------+
+
+4 Results of release 1.2
+========================
+
+The rows of the release 1.2 review whose cover needs the layout were read
+from run F9 (commit ``dddd7ca``) and its own checks (runs/r1p2.rst,
+runs/releases.rst). The other rows are covered by the text they corrected.
+
++------+----------------------------------------------------------------------------+--------+
+| ID   | Release 1.2, F9                                                            | Result |
++======+============================================================================+========+
+| Y1   | make pin-order: all 247 pins at release 1.1's places and sizes, the        | met    |
+|      | beamformer pins at y 638.3 to 696.3 um.                                    |        |
++------+----------------------------------------------------------------------------+--------+
+| Y2   | Floorplan check: C1 and C2 79.38 um between the macros; place_channels.txt | met    |
+|      | gives the same row area as release 1.0 in each.                            |        |
++------+----------------------------------------------------------------------------+--------+
+| Y4   | Hold +0.068 ns at fast (bf_line[0] into the ingress) and +0.155 ns at slow | met    |
+|      | (u_coef's write data). The channels hold 16 and 19 delay cells (C1, C2),   |        |
+|      | release 1.1's 2 and 12; the layout holds 552 against 437.                  |        |
++------+----------------------------------------------------------------------------+--------+
+| Y5   | make clock-tree: 2.566 ns insertion and 0.480 ns skew at slow, 1.658 and   | met    |
+|      | 0.314 ns at typical, 1.160 and 0.246 ns at fast. Trial M2, with release    |        |
+|      | 1.0's floor, had 0.601 ns at slow and failed.                              |        |
++------+----------------------------------------------------------------------------+--------+
+| Y6   | make pin-order and make drc-markers without VARIANT end with exit 2 and a  | met    |
+|      | message.                                                                   |        |
++------+----------------------------------------------------------------------------+--------+
+| Y7   | The fault case that grows one pin by 0.1 um fails places.                  | met    |
++------+----------------------------------------------------------------------------+--------+
+| Y11  | Sign-off grid passes. The grid database of trial M2, which F9 builds from  | met    |
+|      | the same inputs, has 13 VDD and 13 VSS straps on every 512x64 macro.       |        |
++------+----------------------------------------------------------------------------+--------+
+| Y12  | Static IR drop 0.040% on VDD and 0.039% on VSS.                            | met    |
++------+----------------------------------------------------------------------------+--------+
+| Y14  | Sign-off drc with the main and extra rules finds nothing, and make         | met    |
+|      | drc-markers reads 0 markers in the 9 reports.                              |        |
++------+----------------------------------------------------------------------------+--------+

@@ -365,7 +365,8 @@ within the scope that the table states. The markers where ``u_buf1`` and
 ``u_buf2`` abut were found later, by ``scripts/drc_markers.py`` on the
 reports of F7 and X1, and stand as open rows of ``signoff/pending`` for
 releases 1.0 and 1.1. The chip must review them with the kit's owner, or
-take release 2.0, which places the two macros apart.
+take release 1.2, which keeps release 1.1's outline and pins and places the
+two macros apart (section 14), or release 2.0 in its smaller outline.
 
 =====================================  ==========================================================  ==============
 Item                                   State                                                       Run
@@ -635,3 +636,122 @@ drc-markers``). Releases 1.0 and 1.1 place ``u_buf1`` and ``u_buf2`` back to
 back, where the kit's reports hold 1,288 M2.b and 258 NW.b1 markers inside
 the macros' outlines that sign-off does not count (section 11). Release 2.0
 keeps the two macros 3.78 um apart.
+
+14 Release 1.2
+==============
+
+Release 1.2 is release 1.1's block, the same RTL, registers, ports, clocks
+and budgets, laid out anew in release 1.0's outline with ``u_buf1`` and
+``u_buf2`` one row apart (specification, section 12). It replaces release
+1.1 at the chip: its LEF abstract has the same outline and the same 247
+signal pins with the same edge, layer, place, size and order, so the chip's
+wires to the block stay. The ID register reads 0x4C43_0201 as in release
+1.1, since the function is the same. Its views are written by ``make
+r1p2-views`` into ``build/r1p2/views``, with the same files and checks as
+section 2. Every figure of this section comes from run F9, one ``make -k
+signoff RECORD=--record`` at commit ``dddd7ca`` in a fresh clone with an
+empty build folder, whose sign-off of release 1.2 ended ``SIGNOFF PASS
+lazurite_1p2: 29 passed`` with the kit's main and extra DRC rules (``lock``
+was not applicable in the clone and passed in the project,
+runs/releases.rst).
+
+14.1 LEF and views
+------------------
+
+Sign-off's ``frozen`` check holds the ports, pins, pin order and outline to
+release 1.1's database, and ``make r1p2-own-checks`` holds every pin's
+place and size to it (``pin-order``). The table lists what differs in the
+views.
+
+=====================  ==================================================================
+View                   Release 1.2 against release 1.1
+=====================  ==================================================================
+LEF                    the same file byte for byte: outline, pins, supply pins and obstructions
+GDS, netlists, SPEF    new layout, cells and parasitics
+Liberty timing models  new arcs, section 14.3
+SDC                    the same constraints
+=====================  ==================================================================
+
+14.2 Cells and area
+-------------------
+
+The table compares release 1.2 with release 1.1. Utilization counts the
+macros and the cells after the clock tree and repair, as sign-off's
+``placement`` check does.
+
+=================================  ===========  ===========
+Figure                             Release 1.1  Release 1.2
+=================================  ===========  ===========
+Die area (um²)                     2,670,815    2,670,815
+Synthesized cells                  40,378       40,378
+Placed cells, fill aside           51,195       51,483
+Standard-cell area (um²)           791,987      795,725
+Utilization after routing          58.4%        58.5%
+Scan flip-flops in 8 chains        4,480        4,480
+=================================  ===========  ===========
+
+14.3 Timing and clocks
+----------------------
+
+The table gives sign-off's worst slacks of release 1.2 in both modes.
+
+========  ====================  ====================
+Corner    ``func`` setup/hold   ``shift`` setup/hold
+========  ====================  ====================
+slow      +0.220 / +0.155 ns    +3.143 / +0.155 ns
+typical   +1.799 / +0.109 ns    +5.120 / +0.109 ns
+fast      +2.653 / +0.068 ns    +6.230 / +0.068 ns
+========  ====================  ====================
+
+The worst setup path at slow and typical runs from the uplink input
+``up_ready`` into the egress's skid buffer. The worst hold path at slow and
+typical runs into ``u_coef``'s write data, and at fast from the beamformer
+input ``bf_line[0]`` into the ingress, +0.068 ns against +0.044 ns in release
+1.1. The clock tree is built anew (specification, section 12.6). The table gives the ``clk`` tree measured by ``make
+clock-tree`` and the mean arrival at the port registers from sign-off's
+``clocks`` check.
+
+=======  ==============  ==============  =========  =====================
+Corner   Earliest (ns)   Insertion (ns)  Skew (ns)  Port registers (ns)
+=======  ==============  ==============  =========  =====================
+slow     1.829           2.566           0.480      2.131
+typical  1.172           1.658           0.314      1.366
+fast     0.801           1.160           0.246      0.936
+=======  ==============  ==============  =========  =====================
+
+The port registers' mean arrival is 25 ps later at slow than in release
+1.1, and the port budgets of section 5 count from it, so they hold as
+stated. The clock-pin slew at typical is at most 76.8 ps over 4,480 register
+clock pins, against 66.7 ps. The ``hclk`` tree has 1.027 ns insertion and
+0.026 ns skew at slow.
+
+14.4 Power and IR drop
+----------------------
+
+The table gives the power of release 1.2 on the release 1.1 bench's
+activity at the typical corner, from ``make power-ratios`` and sign-off's
+``power`` check. The SRAM figure is the access-count estimate of section
+8.2.
+
+===============================  ==========  ==========  ==========
+Figure                           Full load   Half load   Idle
+===============================  ==========  ==========  ==========
+Standard cells (mW)              18.92       10.23       1.50
+Share of full load               1.0000      0.5405      0.0795
+SRAMs, estimate (mW)             8.39        4.20        0.00
+Sign-off ``power`` (mW)          20.80       --          --
+===============================  ==========  ==========  ==========
+
+The supply grid is that of section 8.1, with the same TopMetal1 stripes and
+supply pins as release 1.1, and 13 VDD and 13 VSS Metal5 straps on every
+512×64 macro. The static IR drop is 0.040% on ``VDD`` and
+0.039% on ``VSS``, against 0.049% and 0.034% in release 1.1.
+
+14.5 DRC
+--------
+
+Release 1.2 is signed off with the kit's main and extra DRC rules, and the
+kit's reports hold no marker, inside the macros included (``make
+r1p2-own-checks``, ``drc-markers``). The 1,288 M2.b and 258 NW.b1 markers
+of releases 1.0 and 1.1 (section 11) are gone, since ``u_buf2`` stands 3.78
+um below ``u_buf1``.

@@ -121,3 +121,49 @@ M3 made two changes, each for one of M2's misses:
   (``flow/r1p2/config.tcl``). On M2's tree database 82 leaf nets with 353
   sinks read below 2.35 ns, among them every sink that arrived before
   2.03 ns once routed.
+
+M3 rebuilt release 1.2 from the floorplan in ``build/r1p2``. The tree
+stage padded 100 leaf nets (``Leaf delay buffers: 100``) and left setup at
+-0.000 ns and hold at +0.050 ns. The capacitance ECO found one driver over
+its limit on the ECO database, ``u_line_buffer.delay_data[28]_reg/Q``, put
+its far load behind ``eco_cap_1`` and routed two nets again with no DRC or
+antenna violation, in 135 s. Sign-off passed:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 71 s
+   PASS  frozen       4 of 4 items passed, 141 s
+   PASS  drc          3 of 3 items passed, 1236 s
+   SIGNOFF PASS lazurite_1p2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+==========================  ===============  ===============
+Figure                      M2               M3
+==========================  ===============  ===============
+Setup, slow                 +0.248 ns        +0.220 ns
+Hold, fast                  +0.071 ns        +0.068 ns
+Capacitance over limit      2 pins           0
+Clock insertion, slow       2.605 ns         2.566 ns
+Clock skew, slow            0.601 ns         0.480 ns
+Clock-pin slew, typical     66.4 ps          76.8 ps
+Standard-cell area          793,916 um²      795,725 um²
+Sign-off power              20.70 mW         20.80 mW
+==========================  ===============  ===============
+
+The hold repair put 16 delay cells (``sg13g2_dlygate4sd3_1``) into channel
+C1 and 19 into C2, against release 1.1's 2 and 12, and 552 into the whole
+layout, against 437. The channels hold 1,049 and 1,114 cells, against 905
+and 908.
+
+Every own check passed on M3 with its fault case, and ``make drc-markers``
+read 0 markers in the 9 reports once sign-off's drc had ended (its first
+run in ``make r1p2-own-checks`` beside the sign-off had read the reports
+while drc still wrote them, so it was run again). The LEF of ``make
+r1p2-views`` is byte for byte release 1.1's (``cmp`` on the two files).
+
+4 Run of record
+===============
+
+Run F9 (runs/releases.rst, section 4) built release 1.2 again from an empty
+build folder at commit ``dddd7ca``, beside the other three releases. Its
+final DEF has the SHA-256 of M3's, and its sign-off and own checks gave M3's
+figures. ``runs/r1p2_layout.png`` shows F9's GDS (``make r1p2-picture``).

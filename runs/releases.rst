@@ -154,3 +154,61 @@ is met but small, and the items listed for all releases in the README.
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed at ``e004684``
 in 523 s and at the records commit ``7ccfcb7`` in 586 s.
+
+4 Release 1.2
+=============
+
+Release 1.2 is the design and flow of commit ``dddd7ca``, which run F9
+built. It is release 1.1's function, RTL and bench, as ``make eco-source``
+builds them, laid out anew from the release 1.1 synthesis in release 1.0's
+outline (specification, section 12). Every pin keeps release 1.1's edge,
+layer, place and size, and ``u_buf2``, channel C2 and ``u_buf3`` lie one row
+(3.78 um) lower, so that ``u_buf1`` and ``u_buf2`` no longer abut. Trials M1
+to M3 chose the settings (runs/r1p2.rst): an ingress band of 150 um, a
+clock-tree padding floor of 2.35 ns and a capacitance ECO at the end of the
+ECO stage.
+
+Run F9 was one ``make -k signoff RECORD=--record`` in a fresh clone at
+commit ``dddd7ca`` with an empty build folder, on 14 threads, in
+109 minutes (07:25 to 09:14 UTC). It built all four releases
+and signed them off. It ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS lazurite: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_1p2: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   layouts 1.0 and 1.1: exit 0, releases 1.0 and 1.1: exit 0, release 2.0 sign-off: exit 0,
+   release 2.0 own checks: exit 0, release 1.2 sign-off: exit 0, release 1.2 own checks: exit 0, 109 minutes
+
+Every sign-off ran in ``func`` and ``shift`` at every corner with nothing
+pending, releases 2.0 and 1.2 with the kit's main and extra DRC rules. Every
+own check passed on all four releases, each fault case failed as it must
+(``runs/f9_signoff.txt``), and make ended with exit 0. Releases 1.0, 1.1 and
+2.0 gave F8's figures again, and ``runs/signoff.csv`` kept their rows.
+Release 1.2's final DEF is identical to that of trial M3 (same SHA-256), and
+its sign-off and own checks gave M3's figures.
+
+The clone lay outside the project's usual folder, where ``signoff`` finds no
+lock to compare, so ``lock`` was not applicable in F9. ``signoff lock`` in
+the project at the same files found none of the 58 locked files missing or
+changed, and ``signoff run --only lock`` passed for all four configurations.
+
+``signoff run --release`` of release 1.2 on F9's build ended ``SIGNOFF PASS
+lazurite_1p2: 30 passed`` (``lock`` not applicable in the clone). It leaves
+the extra DRC rules out, as ``signoff`` does at release for a design of over
+10,000 cells, so the extra rules count from F9's own sign-off. On M3's build
+it had ended ``SIGNOFF PASS lazurite_1p2: 31 passed``.
+
+The three lanes of ``make signoff`` (README) ran the three layouts side by
+side: release 1.2's took 58 minutes to its GDS, with the three detailed
+routes overlapping. The sign-offs and own checks of releases 1.0 and 1.1
+followed in the first lane and ended last.
+
+Open for release 1.2: the items listed for all releases in the README. Its
+hold margin at fast is +0.068 ns, on ``bf_line[0]`` into the ingress.
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at ``374bb5a``
+in 884 s and at ``dddd7ca``, the design commit of F9, in 1,092 s, beside F9.
+

@@ -87,6 +87,15 @@ M2     1.2, ingress band 150 um   placement   +0.002     0.000       -0.547     
 M2     1.2, ingress band 150 um   clock tree  +0.001     0.000       +0.050     --        --     --            r1p2.rst
 M2     1.2, ingress band 150 um   global rt.  +0.002     0.000       +0.051     0         --     --            r1p2.rst
 M2     1.2, ingress band 150 um   ECO         -0.016     -0.017      +0.033     --        0      --            r1p2.rst
+M2     1.2, ingress band 150 um   sign-off    +0.248     0.0         +0.071     --        0      793,916       r1p2.rst
+M3     1.2, floor 2.35, cap ECO   clock tree  -0.000     -0.000      +0.050     --        --     --            r1p2.rst
+M3     1.2, floor 2.35, cap ECO   global rt.  +0.002     0.000       +0.051     0         --     --            r1p2.rst
+M3     1.2, floor 2.35, cap ECO   ECO         -0.071     -0.095      +0.024     --        0      --            r1p2.rst
+M3     1.2, floor 2.35, cap ECO   sign-off    +0.220     0.0         +0.068     --        0      795,725       r1p2.rst
+F9     ``dddd7ca``, release 1.0   sign-off    +0.261     0.0         +0.043     --        0      789,476       releases.rst
+F9     ``dddd7ca``, release 1.1   sign-off    +0.261     0.0         +0.044     --        0      791,987       releases.rst
+F9     ``dddd7ca``, release 2.0   sign-off    +0.287     0.0         +0.027     --        0      795,281       releases.rst
+F9     ``dddd7ca``, release 1.2   sign-off    +0.220     0.0         +0.068     --        0      795,725       releases.rst
 =====  =========================  ==========  =========  ==========  =========  ========  =====  ============  ==========================
 
 Area is the synthesized netlist with macros for T1, ``report_design_area``
@@ -110,4 +119,7 @@ X2 ran sign-off's ``drc`` alone on F7's release 1.1 GDS once more, and its
 0 again leaves out the 1,546 markers inside the macros. M1 and M2 are
 release 1.2's trials in ``build/r1p2`` (runs/r1p2.rst): M1 was stopped in
 detailed routing, and M2's ECO row gives the flow's own final figures on the
-layout that went to sign-off.
+layout that went to sign-off. M2's sign-off failed ``electrical`` and its
+own clock-tree check failed at slow; M3 passed both (``SIGNOFF PASS
+lazurite_1p2: 30 passed``), and F9 rebuilt all four releases from an empty
+build folder, release 1.2 with M3's final DEF.

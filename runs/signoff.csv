@@ -28,20 +28,20 @@ lazurite_1p2,bench_idle_end_ns,37212.4
 lazurite_1p2,bench_idle_start_ns,2432.4
 lazurite_1p2,bench_lane_samples_per_cycle,1
 lazurite_1p2,bench_max_latency_cycles,9
-lazurite_1p2,cell_area_um2,793916
+lazurite_1p2,cell_area_um2,795725
 lazurite_1p2,core_area_um2,2.47272e+06
 lazurite_1p2,die_area_um2,2.67081e+06
 lazurite_1p2,die_aspect_ratio,1.50007
 lazurite_1p2,excepted_endpoints,1292
 lazurite_1p2,exceptions,16
-lazurite_1p2,hold_slack_ns,0.071481
+lazurite_1p2,hold_slack_ns,0.067853
 lazurite_1p2,max_delays_ns,8
 lazurite_1p2,period_ns,8.695
-lazurite_1p2,power_mw,20.6967
-lazurite_1p2,setup_slack_ns,0.248236
+lazurite_1p2,power_mw,20.7987
+lazurite_1p2,setup_slack_ns,0.220423
 lazurite_1p2,synth_cells,40378
 lazurite_1p2,timed_endpoints,19876
-lazurite_1p2,wire_length_um,2.47704e+06
+lazurite_1p2,wire_length_um,2.48429e+06
 lazurite_compact,bench_full_end_ns,107607
 lazurite_compact,bench_full_start_ns,54185.1
 lazurite_compact,bench_half_end_ns,214425
