@@ -210,5 +210,6 @@ Open for release 1.2: the items listed for all releases in the README. Its
 hold margin at fast is +0.068 ns, on ``bf_line[0]`` into the ingress.
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed at ``374bb5a``
-in 884 s and at ``dddd7ca``, the design commit of F9, in 1,092 s, beside F9.
+in 884 s, at ``dddd7ca``, the design commit of F9, in 1,092 s, beside F9,
+and at the records commit ``e3c6509`` in 655 s.
 
