@@ -11,30 +11,36 @@ LANES   ?=
 # Placement and routing repeat exactly only at a fixed thread count; the
 # recorded figures (runs/signoff.csv) come from 14
 THREADS ?= 14
-# VARIANT=compact runs release 2.0's stages and VARIANT=r1p2 release 1.2's,
-# see the sections at the end
+# VARIANT=compact runs release 2.0's stages, VARIANT=r1p2 release 1.2's and
+# VARIANT=r1p3 release 1.3's, see the sections at the end
 VARIANT ?=
 export BUILD LANES VARIANT
 
 ECO     := build/eco
 COMPACT := build/compact
 COMPACT_STAGES := synth floorplan pdn scan place cts groute droute eco final gds
+R1P3_STAGES    := eco final gds
+RELAID_TARGETS := check-floorplan early signoff-run own-checks release views
 R1P2    := build/r1p2
-# Releases 2.0 and 1.2 lay out the release 1.1 synthesis anew
-RELAID  := $(filter compact r1p2,$(VARIANT))
+R1P3    := build/r1p3
+# Releases 2.0 and 1.2 lay out the release 1.1 synthesis anew, and release
+# 1.3 changes the routed release 1.2 database
+RELAID  := $(filter compact r1p2 r1p3,$(VARIANT))
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 YOSYS    := TMPDIR=/tmp yosys -c
 SIGNOFF  := signoff run signoff/lazurite.toml
 
 CONFIG := flow/config.tcl $(if $(VARIANT),$(sort $(wildcard flow/$(VARIANT)/*))) \
-  $(if $(filter r1p2,$(VARIANT)),flow/compact/pins.tcl flow/compact/pins_release_1p1.txt)
+  $(if $(filter r1p3,$(VARIANT)),$(sort $(wildcard flow/r1p2/*))) \
+  $(if $(filter r1p2 r1p3,$(VARIANT)),flow/compact/pins.tcl flow/compact/pins_release_1p1.txt)
 SDC    := constraints/func.sdc
 RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: pin-plan drc-markers drc-markers-fault compact-picture r1p2-picture region-density check-floorplan-gap-fault \
+.PHONY: pin-plan drc-markers drc-markers-fault compact-picture r1p2-picture r1p3-picture region-density check-floorplan-gap-fault \
   $(addprefix compact-,$(COMPACT_STAGES) $(RELAID_TARGETS)) $(addprefix r1p2-,$(COMPACT_STAGES) $(RELAID_TARGETS)) \
-  $(addprefix relaid-,$(RELAID_TARGETS)) compact-signoff r1p2-signoff signoff-releases eco-fulldeck pin-order pin-order-fault eco-picture eco-signoff-run eco-own-checks eco-release eco-design eco-source eco-synth eco-patch eco-route eco-final eco-gds sram-access sram-access-fault views views-check views-fault all synth floorplan pdn scan place cts groute droute eco final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff picture vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
+  $(addprefix relaid-,$(RELAID_TARGETS)) compact-signoff r1p2-signoff r1p3-signoff r1p3-placed-spares placed-spares \
+  $(addprefix r1p3-,$(R1P3_STAGES) $(RELAID_TARGETS)) macro-places macro-places-fault spares-check spares-check-fault signoff-releases eco-fulldeck pin-order pin-order-fault eco-picture eco-signoff-run eco-own-checks eco-release eco-design eco-source eco-synth eco-patch eco-route eco-final eco-gds sram-access sram-access-fault views views-check views-fault all synth floorplan pdn scan place cts groute droute eco final gds clock-tree clock-tree-fault outline outline-fault scan-shift scan-shift-fault reset-xcheck-final power-ratios power-ratios-fault signoff-run own-checks signoff picture vectors design early check-floorplan check-floorplan-fault reset-xcheck ci clean FORCE
 
 all: gds
 
@@ -72,6 +78,7 @@ $(eval $(call inputs,synth,$(ECO)/synth.v))
 else
 $(eval $(call inputs,synth,flow/synth.tcl $(CONFIG) design.json $(RTL)))
 endif
+ifneq ($(VARIANT),r1p3)
 $(eval $(call inputs,floorplan,flow/floorplan.tcl $(CONFIG) $(BUILD)/synth.v))
 $(eval $(call inputs,pdn,flow/pdn.tcl $(CONFIG) $(BUILD)/floorplan.odb))
 $(eval $(call inputs,scan,flow/scan.tcl flow/wire_rc.tcl $(CONFIG) $(SDC) $(BUILD)/pdn.odb))
@@ -82,6 +89,13 @@ $(eval $(call inputs,droute,flow/droute.tcl flow/procs.tcl $(CONFIG) $(BUILD)/gr
 # Release 1.2's ECO ends with flow/eco_cap.tcl
 ECO_CAP := $(if $(filter r1p2,$(VARIANT)),flow/eco_cap_extract.tcl flow/eco_cap.tcl)
 $(eval $(call inputs,eco,flow/eco_extract.tcl flow/eco.tcl flow/procs.tcl flow/wire_rc.tcl $(CONFIG) $(SDC) $(BUILD)/route.odb $(ECO_CAP)))
+else
+# Release 1.3 puts its spare clusters and decap cells into the routed
+# release 1.2 database, and for CI into its placement
+SPARES_SCRIPT := flow/spares.tcl flow/regions.tcl flow/procs.tcl $(CONFIG)
+$(eval $(call inputs,spares,$(SPARES_SCRIPT) $(BUILD)/synth.v $(R1P2)/final.odb))
+$(eval $(call inputs,placed_spares,$(SPARES_SCRIPT) $(BUILD)/synth.v $(R1P2)/scan.odb))
+endif
 $(eval $(call inputs,final,flow/final.tcl flow/procs.tcl $(CONFIG) $(SDC) $(BUILD)/eco.odb))
 $(eval $(call inputs,gds,flow/stream.py $(BUILD)/final.def))
 
@@ -93,6 +107,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.inputs
 	$(call run,synth,$(YOSYS) flow/synth.tcl)
 endif
 
+ifneq ($(VARIANT),r1p3)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.inputs
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 
@@ -121,6 +136,17 @@ $(BUILD)/eco.odb: $(BUILD)/eco.inputs
 ifneq ($(ECO_CAP),)
 	$(call run,eco_cap_extract,$(OPENROAD) flow/eco_cap_extract.tcl)
 	$(call run,eco_cap,$(OPENROAD) flow/eco_cap.tcl)
+endif
+else
+$(BUILD)/eco.odb: $(BUILD)/spares.inputs
+	$(call run,spares,SPARE_BASE=$(R1P2)/final.odb SPARE_ROUTE=1 SPARE_DB=$(BUILD)/spares.odb \
+	  SPARE_REPORT=$(BUILD)/spares.txt $(OPENROAD) flow/spares.tcl)
+
+$(BUILD)/placed_spares.odb: $(BUILD)/placed_spares.inputs
+	$(call run,placed_spares,SPARE_BASE=$(R1P2)/scan.odb SPARE_ROUTE=0 SPARE_DB=$@ \
+	  SPARE_REPORT=$(BUILD)/placed_spares.txt $(OPENROAD) flow/spares.tcl)
+
+placed-spares: $(BUILD)/placed_spares.odb
 endif
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.inputs
@@ -158,16 +184,23 @@ gds:       $(BUILD)/final.gds
 design:
 	$(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-early: $(BUILD)/scan.odb
-	$(SIGNOFF) -j $(THREADS) --early $(BUILD)/scan.odb --out build/signoff/early
+# The placed database that the floorplan check and signoff --early read;
+# release 1.3's holds its spare clusters and decap cells, and the checks
+# leave out its unconnected spare flops (SPARES=1)
+PLACED := $(if $(filter r1p3,$(VARIANT)),$(BUILD)/placed_spares.odb,$(BUILD)/scan.odb)
+SPARES := $(if $(filter r1p3,$(VARIANT)),1,0)
+export SPARES
 
-check-floorplan: $(BUILD)/scan.odb
-	DATABASE=$(BUILD)/scan.odb $(OPENROAD) scripts/check_floorplan.tcl | tee $(BUILD)/check_floorplan.txt
+early: $(PLACED)
+	$(SIGNOFF) -j $(THREADS) --early $(PLACED) --out build/signoff/early
+
+check-floorplan: $(PLACED)
+	DATABASE=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl | tee $(BUILD)/check_floorplan.txt
 
 # The check must fail on a database whose u_buf1 faces away from its channel
-check-floorplan-fault: $(BUILD)/scan.odb
+check-floorplan-fault: $(PLACED)
 	@mkdir -p $(BUILD)/fault
-	$(OPENROAD) tests/floorplan_fault.tcl > $(BUILD)/fault/flip.log 2>&1
+	DATABASE=$(PLACED) $(OPENROAD) tests/floorplan_fault.tcl > $(BUILD)/fault/flip.log 2>&1
 	@if DATABASE=$(BUILD)/fault/scan.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault/check.log 2>&1; then \
 	  echo "check_floorplan passed a flipped macro"; exit 1; fi
 	@grep "FAIL  orientation_u_buf1" $(BUILD)/fault/check.log
@@ -203,12 +236,17 @@ CHECKS      := $(LAYOUT)/checks
 SPEF        := $(LAYOUT)/final.spef
 SPEF_SLOW   := $(LAYOUT)/final_slow.spef
 SPEF_FAST   := $(LAYOUT)/final_fast.spef
-# Releases 1.1, 2.0 and 1.2 run the release 1.1 bench
-DESIGN       = $(if $(filter $(ECO) $(COMPACT) $(R1P2),$(LAYOUT)),eco/design.json,design.json)
+# Releases 1.1, 2.0, 1.2 and 1.3 run the release 1.1 bench
+DESIGN       = $(if $(filter $(ECO) $(COMPACT) $(R1P2) $(R1P3),$(LAYOUT)),eco/design.json,design.json)
+# Release 1.3's unconnected spare flops are on no tree and in no chain, and
+# the spare check holds them instead
+SPARE_OPTION := $(if $(filter r1p3,$(VARIANT)),--spares)
+# Release 1.3 keeps release 1.2's floorplan
+OUTLINE_FLOORPLAN := $(if $(filter r1p3,$(VARIANT)),$(R1P2),$(BUILD))/floorplan.odb
 
 # Each corner reads its own parasitics, see write_corner_spefs in flow/procs.tcl
 clock-tree: $(LAYOUT)/final.odb
-	python3 scripts/clock_tree.py --database $(LAYOUT)/final.odb --out $(CHECKS)/clock_tree \
+	python3 scripts/clock_tree.py --database $(LAYOUT)/final.odb --out $(CHECKS)/clock_tree $(SPARE_OPTION) \
 	  --spef slow=$(SPEF_SLOW) --spef typ=$(SPEF) --spef fast=$(SPEF_FAST)
 
 # The check must fail once the buffers above u_coef are delay cells
@@ -216,20 +254,20 @@ clock-tree-fault: $(LAYOUT)/final.odb
 	@mkdir -p $(CHECKS)/clock_tree_fault
 	DATABASE=$(LAYOUT)/final.odb FAULT_DATABASE=$(CHECKS)/clock_tree_fault/final.odb \
 	  openroad -exit -no_init -threads 1 tests/clock_tree_fault.tcl > $(CHECKS)/clock_tree_fault/damage.log 2>&1
-	@if python3 scripts/clock_tree.py --database $(CHECKS)/clock_tree_fault/final.odb --out $(CHECKS)/clock_tree_fault \
+	@if python3 scripts/clock_tree.py --database $(CHECKS)/clock_tree_fault/final.odb --out $(CHECKS)/clock_tree_fault $(SPARE_OPTION) \
 	  --corners slow --spef slow=$(SPEF_SLOW) > $(CHECKS)/clock_tree_fault/check.log 2>&1; then \
 	  echo "clock_tree passed a slowed path to u_coef"; exit 1; fi
 	@grep "FAIL  clk_insertion" $(CHECKS)/clock_tree_fault/clock_tree_slow.txt
 
 # The floorplan is that of release 1.0 for both layouts
-outline: $(BUILD)/floorplan.odb $(LAYOUT)/final.odb
-	FLOORPLAN=$(BUILD)/floorplan.odb DATABASE=$(LAYOUT)/final.odb DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
+outline: $(OUTLINE_FLOORPLAN) $(LAYOUT)/final.odb
+	FLOORPLAN=$(OUTLINE_FLOORPLAN) DATABASE=$(LAYOUT)/final.odb DIE_WIDTH=$(DIE_WIDTH) DIE_HEIGHT=$(DIE_HEIGHT) \
 	  MARGIN=$(DIE_MARGIN) UTILIZATION=$(UTILIZATION) openroad -exit -no_init -threads 1 scripts/outline.tcl
 
 # The check must fail on a frozen width one site short
-outline-fault: $(BUILD)/floorplan.odb $(LAYOUT)/final.odb
+outline-fault: $(OUTLINE_FLOORPLAN) $(LAYOUT)/final.odb
 	@mkdir -p $(CHECKS)
-	@if FLOORPLAN=$(BUILD)/floorplan.odb DATABASE=$(LAYOUT)/final.odb DIE_HEIGHT=$(DIE_HEIGHT) MARGIN=$(DIE_MARGIN) \
+	@if FLOORPLAN=$(OUTLINE_FLOORPLAN) DATABASE=$(LAYOUT)/final.odb DIE_HEIGHT=$(DIE_HEIGHT) MARGIN=$(DIE_MARGIN) \
 	  UTILIZATION=$(UTILIZATION) \
 	  DIE_WIDTH=$$(awk 'BEGIN { printf "%.2f", $(DIE_WIDTH) - 0.48 }') \
 	  openroad -exit -no_init -threads 1 scripts/outline.tcl > $(CHECKS)/outline_fault.log 2>&1; then \
@@ -238,17 +276,17 @@ outline-fault: $(BUILD)/floorplan.odb $(LAYOUT)/final.odb
 
 # Every chain must shift a pattern from scan_in to scan_out
 scan-shift: $(LAYOUT)/final.v
-	python3 scripts/scan_shift.py $(LAYOUT)/final.v --work $(CHECKS)/scan_shift --report $(CHECKS)/scan_shift.txt
+	python3 scripts/scan_shift.py $(LAYOUT)/final.v --work $(CHECKS)/scan_shift --report $(CHECKS)/scan_shift.txt $(SPARE_OPTION)
 
 # The check must fail on a skipped flop and on a flop held in reset
 scan-shift-fault: $(LAYOUT)/final.v
 	@mkdir -p $(CHECKS)
 	@if python3 scripts/scan_shift.py $(LAYOUT)/final.v --work $(CHECKS)/scan_shift_skip --report $(CHECKS)/scan_shift_skip.txt \
-	  --fault skip > $(CHECKS)/scan_shift_skip.log 2>&1; then \
+	  $(SPARE_OPTION) --fault skip > $(CHECKS)/scan_shift_skip.log 2>&1; then \
 	  echo "scan_shift passed a skipped flop"; exit 1; fi
 	@grep -E "^chain 3: .* fans out to 2 scan inputs" $(CHECKS)/scan_shift_skip.txt
 	@if python3 scripts/scan_shift.py $(LAYOUT)/final.v --work $(CHECKS)/scan_shift_reset --report $(CHECKS)/scan_shift_reset.txt \
-	  --fault reset > $(CHECKS)/scan_shift_reset.log 2>&1; then \
+	  $(SPARE_OPTION) --fault reset > $(CHECKS)/scan_shift_reset.log 2>&1; then \
 	  echo "scan_shift passed a flop held in reset"; exit 1; fi
 	@grep -E "^chain 3: [0-9]+ of [0-9]+ bits differ" $(CHECKS)/scan_shift_reset.txt
 
@@ -477,9 +515,10 @@ eco-fulldeck: $(ECO)/final.gds
 # build/compact and VARIANT=r1p2 on build/r1p2.
 COMPACT_MAKE    = $(MAKE) --no-print-directory VARIANT=compact BUILD=$(COMPACT)
 R1P2_MAKE       = $(MAKE) --no-print-directory VARIANT=r1p2 BUILD=$(R1P2)
+R1P3_MAKE       = $(MAKE) --no-print-directory VARIANT=r1p3 BUILD=$(R1P3)
 COMPACT_SIGNOFF := signoff run signoff/lazurite_compact.toml
 R1P2_SIGNOFF    := signoff run signoff/lazurite_1p2.toml
-RELAID_TARGETS  := check-floorplan early signoff-run own-checks release views
+R1P3_SIGNOFF    := signoff run signoff/lazurite_1p3.toml
 ifeq ($(RELAID),)
 
 # compact-STAGE and r1p2-STAGE build one stage; compact-signoff-run,
@@ -499,10 +538,24 @@ $(addprefix r1p2-,$(RELAID_TARGETS)): r1p2-%: $(ECO)/synth.v
 compact-signoff: compact-signoff-run compact-own-checks
 r1p2-signoff: r1p2-signoff-run r1p2-own-checks
 
+# Release 1.3 starts from release 1.2's routed database, and for CI from its
+# placement
+$(addprefix r1p3-,$(R1P3_STAGES)): r1p3-%: r1p2-final
+	$(R1P3_MAKE) $*
+
+r1p3-placed-spares r1p3-check-floorplan r1p3-early: r1p3-%: r1p2-scan
+	$(R1P3_MAKE) $(if $(filter placed-spares,$*),,relaid-)$*
+
+$(addprefix r1p3-,$(filter-out check-floorplan early,$(RELAID_TARGETS))): r1p3-%: r1p2-final
+	$(R1P3_MAKE) relaid-$*
+
+r1p3-signoff: r1p3-signoff-run r1p3-own-checks
+
 # These checks judge a laid-anew release only, so without VARIANT they fail
 # instead of passing on nothing
-pin-order pin-order-fault drc-markers drc-markers-fault check-floorplan-gap-fault $(addprefix relaid-,$(RELAID_TARGETS)):
-	@echo "make $@ checks release 2.0 or 1.2: run make compact-own-checks or r1p2-own-checks, or set VARIANT"; exit 1
+pin-order pin-order-fault drc-markers drc-markers-fault check-floorplan-gap-fault $(addprefix relaid-,$(RELAID_TARGETS)) \
+  macro-places macro-places-fault spares-check spares-check-fault placed-spares:
+	@echo "make $@ checks release 2.0, 1.2 or 1.3: run make compact-own-checks, r1p2-own-checks or r1p3-own-checks, or set VARIANT"; exit 1
 
 # The pin plan that both floorplans read, written from the release 1.1
 # database and committed; make pin-order holds it to that database on
@@ -510,33 +563,39 @@ pin-order pin-order-fault drc-markers drc-markers-fault check-floorplan-gap-faul
 pin-plan: $(ECO)/final.odb
 	DATABASE=$(ECO)/final.odb OUT=flow/compact/pins_release_1p1.txt openroad -exit -no_init scripts/pin_order.tcl
 
-# All four releases from a clean checkout, in three lanes of $(THREADS)
+# All five releases from a clean checkout, in three lanes of $(THREADS)
 # threads while the layouts are built, see the README:
 # - the release 1.0 layout and the release 1.1 ECO on it, then the sign-off
 #   and own checks of releases 1.0 and 1.1;
 # - the release 2.0 layout and its sign-off;
-# - the release 1.2 layout, and once the release 1.1 database is there
-#   (its frozen check starts from it), release 1.2's sign-off.
-# The own checks of releases 2.0 and 1.2 read the release 1.1 database too.
-# The lanes call the laid-anew makes directly, so that no two makes share
-# a build folder. Each part runs to its end, and any failure fails the
-# target.
+# - the release 1.2 layout, then beside each other release 1.2's sign-off
+#   (its frozen check starts from the release 1.1 database) and release
+#   1.3's spare and decap ECO on it with its sign-off.
+# The own checks of releases 2.0, 1.2 and 1.3 read the release 1.1
+# database too. The lanes call the laid-anew makes directly, so that no two
+# makes share a build folder. Each part runs to its end, and any failure
+# fails the target.
 signoff: $(ECO)/synth.v
 	@start=$$(date +%s); \
 	$(MAKE) eco-gds & layouts=$$!; \
 	$(COMPACT_MAKE) relaid-signoff-run & compact=$$!; \
 	$(R1P2_MAKE) gds; r1p2=$$?; \
+	if test $$r1p2 -eq 0; then $(R1P3_MAKE) relaid-signoff-run; else false; fi & r1p3=$$!; \
 	wait $$layouts; layouts=$$?; \
 	$(MAKE) signoff-releases & releases=$$!; \
 	test $$r1p2 -eq 0 && $(R1P2_MAKE) relaid-signoff-run; r1p2=$$?; \
 	$(R1P2_MAKE) -k relaid-own-checks; r1p2_checks=$$?; \
 	wait $$compact; compact=$$?; \
 	$(COMPACT_MAKE) -k relaid-own-checks; compact_checks=$$?; \
+	wait $$r1p3; r1p3=$$?; \
+	$(R1P3_MAKE) -k relaid-own-checks; r1p3_checks=$$?; \
 	wait $$releases; releases=$$?; \
 	echo "layouts 1.0 and 1.1: exit $$layouts, releases 1.0 and 1.1: exit $$releases, release 2.0 sign-off: exit $$compact," \
 	  "release 2.0 own checks: exit $$compact_checks, release 1.2 sign-off: exit $$r1p2, release 1.2 own checks: exit $$r1p2_checks," \
+	  "release 1.3 sign-off: exit $$r1p3, release 1.3 own checks: exit $$r1p3_checks," \
 	  "$$(( ($$(date +%s) - start) / 60 )) minutes"; \
-	test $$layouts -eq 0 -a $$releases -eq 0 -a $$compact -eq 0 -a $$compact_checks -eq 0 -a $$r1p2 -eq 0 -a $$r1p2_checks -eq 0
+	test $$layouts -eq 0 -a $$releases -eq 0 -a $$compact -eq 0 -a $$compact_checks -eq 0 -a $$r1p2 -eq 0 -a $$r1p2_checks -eq 0 \
+	  -a $$r1p3 -eq 0 -a $$r1p3_checks -eq 0
 
 else
 
@@ -544,22 +603,26 @@ else
 ifeq ($(VARIANT),compact)
 RELAID_SIGNOFF := $(COMPACT_SIGNOFF)
 RELAID_NAME    := lazurite_compact
-else
+else ifeq ($(VARIANT),r1p2)
 RELAID_SIGNOFF := $(R1P2_SIGNOFF)
 RELAID_NAME    := lazurite_1p2
+else
+RELAID_SIGNOFF := $(R1P3_SIGNOFF)
+RELAID_NAME    := lazurite_1p3
 endif
 RELAID_RUN := build/signoff/$(RELAID_NAME)
 
 relaid-check-floorplan: check-floorplan check-floorplan-fault check-floorplan-gap-fault
 
-relaid-early: $(BUILD)/scan.odb
-	$(RELAID_SIGNOFF) -j $(THREADS) --early $(BUILD)/scan.odb --out build/signoff/$(VARIANT)_early
+relaid-early: $(PLACED)
+	$(RELAID_SIGNOFF) -j $(THREADS) --early $(PLACED) --out build/signoff/$(VARIANT)_early
 
 relaid-signoff-run: $(BUILD)/final.gds
 	$(RELAID_SIGNOFF) -j $(THREADS) $(RECORD) --out $(RELAID_RUN)
 
 relaid-own-checks: $(BUILD)/final.gds
-	$(MAKE) -k $(LAYOUT_CHECKS) pin-order pin-order-fault drc-markers drc-markers-fault
+	$(MAKE) -k $(LAYOUT_CHECKS) pin-order pin-order-fault drc-markers drc-markers-fault \
+	  $(if $(filter r1p3,$(VARIANT)),macro-places macro-places-fault spares-check spares-check-fault)
 
 relaid-release: $(BUILD)/final.gds
 	$(RELAID_SIGNOFF) -j $(THREADS) --release --out build/signoff/$(VARIANT)_release
@@ -567,9 +630,9 @@ relaid-release: $(BUILD)/final.gds
 relaid-views: views
 
 # The check must fail once u_buf2 abuts u_buf1 again
-check-floorplan-gap-fault: $(BUILD)/scan.odb
+check-floorplan-gap-fault: $(PLACED)
 	@mkdir -p $(BUILD)/fault
-	BUILD=$(BUILD) $(OPENROAD) tests/floorplan_gap_fault.tcl > $(BUILD)/fault/gap.log 2>&1
+	DATABASE=$(PLACED) $(OPENROAD) tests/floorplan_gap_fault.tcl > $(BUILD)/fault/gap.log 2>&1
 	@if DATABASE=$(BUILD)/fault/scan_gap.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/fault/check_gap.log 2>&1; then \
 	  echo "check_floorplan passed abutting line buffers"; exit 1; fi
 	@grep "FAIL  column_gap" $(BUILD)/fault/check_gap.log
@@ -577,7 +640,7 @@ check-floorplan-gap-fault: $(BUILD)/scan.odb
 # The pins against release 1.1's: the same edges, in the same order along
 # each, and the plan that the floorplan read equal to release 1.1's
 # database; release 1.2 keeps every place as well
-PIN_PLACES := $(if $(filter r1p2,$(VARIANT)),--places)
+PIN_PLACES := $(if $(filter r1p2 r1p3,$(VARIANT)),--places)
 
 pin-order: $(BUILD)/final.odb $(ECO)/final.odb
 	@mkdir -p $(CHECKS)
@@ -618,10 +681,50 @@ drc-markers-fault: $(BUILD)/final.def
 	  echo "drc_markers passed a marker between two macros"; exit 1; fi
 	@grep "FAIL  M2.b  1 markers" $(CHECKS)/drc_markers_fault.txt
 
+# Release 1.3: every macro at release 1.2's origin and orientation
+macro-places: $(BUILD)/final.odb $(R1P2)/final.odb
+	@mkdir -p $(CHECKS)
+	DATABASE=$(BUILD)/final.odb REFERENCE=$(R1P2)/final.odb openroad -exit -no_init scripts/check_macros.tcl \
+	  | tee $(CHECKS)/macro_places.txt
+
+# The check must fail once u_buf3 moves one row down
+macro-places-fault: $(BUILD)/final.odb $(R1P2)/final.odb
+	@mkdir -p $(CHECKS)
+	@if FAULT=move DATABASE=$(BUILD)/final.odb REFERENCE=$(R1P2)/final.odb openroad -exit -no_init scripts/check_macros.tcl \
+	  > $(CHECKS)/macro_places_fault.txt 2>&1; then \
+	  echo "check_macros passed u_buf3 one row down"; exit 1; fi
+	@grep "FAIL  place_u_buf3" $(CHECKS)/macro_places_fault.txt
+
+# Spare clusters and decap cells against the specification (section 13):
+# clusters, least decap count and share of the free rows, and the least
+# plain filler of each region in um2
+SPARE_CLUSTERS    := 63
+DECAP_LEAST       := 47000
+DECAP_SHARE_LEAST := 62
+FILLER_RESERVE    := west 2286 C1 500 C2 708 south 500 north 500 east 3139
+SPARE_FIGURES     := CLUSTERS=$(SPARE_CLUSTERS) DECAPS=$(DECAP_LEAST) DECAP_SHARE=$(DECAP_SHARE_LEAST) RESERVE="$(FILLER_RESERVE)"
+
+spares-check: $(BUILD)/final.odb
+	@mkdir -p $(CHECKS)
+	$(SPARE_FIGURES) DATABASE=$(BUILD)/final.odb openroad -exit -no_init scripts/check_spares.tcl | tee $(CHECKS)/spares.txt
+
+# The check must fail once a cluster is removed and once a spare input is
+# tied to logic
+spares-check-fault: $(BUILD)/final.odb
+	@mkdir -p $(CHECKS)
+	@if FAULT=cluster $(SPARE_FIGURES) DATABASE=$(BUILD)/final.odb openroad -exit -no_init scripts/check_spares.tcl \
+	  > $(CHECKS)/spares_fault_cluster.txt 2>&1; then \
+	  echo "check_spares passed a removed cluster"; exit 1; fi
+	@grep "FAIL  spare_clusters         62 complete clusters" $(CHECKS)/spares_fault_cluster.txt
+	@if FAULT=input $(SPARE_FIGURES) DATABASE=$(BUILD)/final.odb openroad -exit -no_init scripts/check_spares.tcl \
+	  > $(CHECKS)/spares_fault_input.txt 2>&1; then \
+	  echo "check_spares passed a spare input on logic"; exit 1; fi
+	@grep "FAIL  spare_ties             1 spare inputs" $(CHECKS)/spares_fault_input.txt
+
 endif
 
 ci: design eco-design sram-access sram-access-fault check-floorplan check-floorplan-fault reset-xcheck early \
-    compact-check-floorplan compact-early r1p2-check-floorplan r1p2-early
+    compact-check-floorplan compact-early r1p2-check-floorplan r1p2-early r1p3-check-floorplan r1p3-early
 
 # Pictures of the routed GDS and of the placement by unit, for runs/
 picture: $(BUILD)/final.gds $(BUILD)/place.odb
@@ -645,6 +748,14 @@ compact-picture: compact-gds
 r1p2-picture: r1p2-gds
 	$(PYTHON_EXE) scripts/gds_picture.py $(R1P2)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/r1p2_layout.png
 
+# Release 1.3's routed GDS, and its cells with the spare clusters marked
+r1p3-picture: r1p3-gds
+	$(PYTHON_EXE) scripts/gds_picture.py $(R1P3)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/r1p3_layout.png
+	grep -oE "^ *- spare_[^ ]+" $(R1P3)/final.def | sed 's/^ *- //' > $(R1P3)/spare_cells.txt
+	DATABASE=$(R1P3)/final.odb BOXES=$(R1P3)/boxes.txt NEW_CELLS=$(R1P3)/spare_cells.txt \
+	  openroad -exit -no_init scripts/layout_boxes.tcl > $(R1P3)/boxes.log
+	$(PYTHON_EXE) scripts/layout_picture.py $(R1P3)/boxes.txt runs/r1p3_spares.png
+
 # Cell area and density by floorplan region of a placed database
 region-density: $(BUILD)/place.odb
 	DATABASE=$(BUILD)/place.odb OUT=$(BUILD)/place_regions.txt openroad -exit -no_init scripts/region_density.tcl
@@ -654,6 +765,6 @@ vectors:
 	python3 model/generate_vectors.py
 
 clean:
-	rm -rf $(BUILD) $(ECO) $(COMPACT) $(R1P2)
+	rm -rf $(BUILD) $(ECO) $(COMPACT) $(R1P2) $(R1P3)
 
 FORCE:

@@ -1327,3 +1327,270 @@ only the new buffers and routes the changed nets again.
 Every sign-off run of release 1.2 runs the kit's main and extra DRC rules.
 ``make r1p2-own-checks`` reads every report of that run, the markers inside
 the macros' outlines too (``drc-markers``), and must find none.
+
+13 Release 1.3
+==============
+
+13.1 Change
+-----------
+
+Release 1.3 is release 1.2 with spare cells for metal-only ECOs and decap
+cells in its free rows. Its function, netlist, pins, outline, macro places,
+clock tree and every release 1.2 cell's place are release 1.2's, and every
+target of sections 6 to 9 and 12 holds. Its LEF replaces release 1.2's at
+the chip without moving a wire.
+
+Release 1.3 is a placement ECO on the routed release 1.2 database
+(``flow/spares.tcl``, ``make r1p3-gds``, build folder ``build/r1p3``). The
+ECO removes the filler cells, places the spare clusters and then the decap
+cells into the free rows with every release 1.2 cell held, ties the spare
+inputs, and routes the tie nets with the router repairing only what the new
+cells touch. Plain filler then takes the sites that are left, and the
+antenna rounds of ``flow/procs.tcl`` run as in every stage. Sign-off's
+``frozen`` check holds ports, pins, pin order, outline, placement and clock
+tree to the release 1.2 database.
+
+The other way open was release 1.2's flow with the spare clusters placed
+before detailed placement and the decap cells before detailed routing. It
+lays out the whole block again, for about 60 minutes of run time and a new
+timing closure, and its placement and tree would differ from release 1.2's.
+The ECO keeps release 1.2's signed-off placement and tree, and its trial
+(T2, runs/r1p3.rst) placed all 60 clusters and 50,755 decap cells and routed
+with no violation in ten minutes, so the ECO was chosen.
+
+13.2 Spare clusters
+-------------------
+
+A cluster holds the cells that the likely metal-only changes need: a wrong
+or missing inversion, a changed condition on a select or enable, a changed
+comparison bit, a changed multiplexer, and a register that holds a flag one
+cycle longer. Its flip-flop is the design's resettable scan flip-flop. The
+table gives one cluster.
+
+=====================  =====  ==============================================
+Cell                   Count  Use
+=====================  =====  ==============================================
+``sg13g2_inv_2``       2      inversion, or a buffer pair
+``sg13g2_buf_2``       1      buffer on a new branch
+``sg13g2_buf_4``       1      driver of a long ECO wire or a fanout of 8
+``sg13g2_nand2_1``     2      AND and OR terms
+``sg13g2_nor2_1``      2      AND and OR terms
+``sg13g2_a21oi_1``     1      AND-OR term in one cell
+``sg13g2_o21ai_1``     1      OR-AND term in one cell
+``sg13g2_xor2_1``      1      comparison bit, parity
+``sg13g2_xnor2_1``     1      equality bit
+``sg13g2_mux2_1``      1      changed select
+``sg13g2_sdfrbpq_1``   1      register with reset
+``sg13g2_tielo``       4      tie-offs, eight inputs each
+=====================  =====  ==============================================
+
+Each cluster holds 14 spare cells and 4 tie cells. The 60 clusters hold 840
+spare cells, 1.61% of the 51,483 standard cells of release 1.2.
+
+The pitch follows from the wire that an ECO path can afford at the slow
+corner. An ECO path runs from the changed logic to the cluster and back,
+twice the distance between them. A unit-strength gate at slow
+(``sg13g2_nand2_1``) adds about 0.85 ps per micron of wire at 0.169 fF/um
+(the flow's Metal2 capacitance with sign-off's slow factor of 1.12), an
+``sg13g2_buf_4`` about 0.2 ps. An ECO path of x1 gates may spend 0.35 ns on
+its two wires, about a tenth of the clock period less the clock
+uncertainty, which gives 200 um each way. Every standard cell therefore lies
+within 200 um (Manhattan) of the centre of a complete cluster. A path with
+less slack than its ECO wire takes the cluster's ``sg13g2_buf_4`` as its
+driver.
+
+The clusters lie on a grid in each region of section 8.2. Each region is cut
+into tiles whose corners lie within 200 um of their centre, and a cluster is
+placed at each tile's centre, its cells in the free sites nearest to it. A
+tile whose centre lies over ``u_coef`` and whose nearest row lies in another
+region gets no cluster. A last pass would add a cluster at any cell left
+more than 200 um from a cluster, and added none. The table gives the
+clusters by region.
+
+==========  ========  ============================
+Region      Clusters  Grid
+==========  ========  ============================
+west        6         1 × 6 along the strip
+C1          4         4 along the channel
+C2          4         4 along the channel
+south       8         4 × 2
+north       2         beside ``u_coef``, one a side
+east        36        6 × 6
+==========  ========  ============================
+
+The farthest standard cell lies 186.0 um from a cluster's centre.
+``build/r1p3/spares.txt`` lists the clusters with their centres. Spare cells
+are named ``spare_<cluster>_<cell>_<index>`` and their tie cells
+``spare_<cluster>_tielo_<index>``. They are placed FIRM, so no later
+legalization moves them.
+
+Every spare input is tied low through the tie cells of its own cluster, on
+nets ``spare_<cluster>_tie_<index>``, eight inputs a net. No other cell
+loads a tie net, so a metal-only change frees an input by cutting its
+branch of the tie net. Every spare output is left open. With its inputs low,
+the flip-flop is held in reset (``RESET_B`` low), its clock is low, and its
+output is 0.
+
+13.3 Metal-only ECOs with the spares
+------------------------------------
+
+A change of a few gates takes the cluster nearest to the logic it changes.
+The gate's inputs are cut from the tie net and joined to the nets that the
+change needs, and its output drives the new load, whose old driver is cut
+on the upper metals. Any unused input of a multi-input spare stays tied.
+
+A new register takes the cluster's ``sg13g2_sdfrbpq_1``. Its connections
+follow the clock, reset and scan schemes of sections 6 and 8.4:
+
+* ``CLK`` joins the nearest ``clk`` leaf net of the tree with fewer than
+  eight loads. 816 of the 913 leaf nets of release 1.2 have a free load
+  (fanout limit 8). A leaf with a free load lies 70 um from a cluster's
+  centre on average and 441 um at most. At that distance the added wire
+  (75 fF at slow) delays the leaf's ``sg13g2_buf_16`` and so its sinks by
+  about 0.03 ns, within the 0.12 ns left of the skew limit at slow, and the
+  ECO is timed with the leaf's other sinks.
+* ``RESET_B`` joins the nearest net of the ``clk`` domain's reset tree with
+  fewer than eight loads, or a spare buffer driven from one. Tied low until
+  then, the flip-flop is reset, as every register of the domain is.
+* ``SCE`` joins the nearest ``scan_en`` net with a free load in the same way.
+  ``SCD`` and ``Q`` go into the nearest ``clk`` chain: the link between two
+  neighbouring flip-flops of that chain is cut, the first drives ``SCD``,
+  and ``Q`` drives the ``SCD`` of the second. The chain grows by one flip-flop,
+  within the balance of four (section 8.5), so full scan holds.
+* ``D`` takes the new logic, and ``Q`` its loads.
+
+An unused spare flip-flop is on no tree and in no chain. The clock-tree
+check, the scan-shift simulation and the floorplan check of release 1.3
+therefore leave out every spare flip-flop whose clock pin a tie cell holds
+(``--spares`` and ``SPARES=1``), and ``make r1p3-own-checks`` holds the
+clusters with its spare check. A spare flip-flop that an ECO connects is
+checked as any other register.
+
+13.4 Decap cells
+----------------
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) take the free rows
+outside the spare clusters and the filler reserve. The kit's LEF gives them
+the class of filler cells (CORE SPACER), so ``remove_fillers`` would take
+them out in every antenna round and post-route ECO stage. They are placed
+LOCKED, which ``remove_fillers`` leaves in place, and the final database
+holds every one. They are placed before the ECO's detailed routing, so the
+router sees their Metal1 and keeps its spacing to them.
+
+The post-route stages of release 1.2 (antenna rounds, the ECO and the
+capacitance ECO) placed 54 cells of 613 um² in all: 27 antenna diodes, 19
+delay cells and 8 buffers, 228.6 um² in the west strip, 70.8 um² in C2 and
+313.9 um² in the east region. The widest were ``sg13g2_buf_8`` (13 sites)
+and ``sg13g2_dlygate4sd3_1`` (9 sites). Their loads lie anywhere, so the
+reserve is spread evenly: each gap between cells keeps its first 10 sites
+(4.8 um) as plain filler, room for a delay cell or a diode and a buffer
+beside its left neighbour, and decap cells fill the rest. A gap narrower
+than 14 sites holds no decap. The reserve in each region must hold ten times
+the area that release 1.2's post-route stages placed there, and at least
+500 um² where they placed none.
+
+The capacitance of each cell was simulated with the kit's netlist and
+models (``scripts/decap_figures.py``, ngspice AC at 1 MHz). It is 0.74 times
+the plain oxide estimate W·L·Cox, which leaves out poly depletion and the
+inversion layer's depth. The table gives the cells and the totals.
+
+=====================  ==========  =====================  ==================
+Figure                 Per cell    Release 1.3            Note
+=====================  ==========  =====================  ==================
+``sg13g2_decap_8``     35.47 fF    47,287 cells           gate area 2.84 um²
+``sg13g2_decap_4``     17.92 fF    3,468 cells            gate area 1.42 um²
+Area                   --          625,752 um²            67.1% of the free
+                                                          rows' 933,231 um²
+Capacitance, typical   --          1.74 nF                1.20 V, 25 C
+Capacitance, slow      --          1.66 nF                1.08 V, 125 C
+Leakage, typical       0.79 nW     38.8 uW                Liberty
+Leakage, slow          0.20 nW     9.7 uW                 Liberty
+=====================  ==========  =====================  ==================
+
+At full load the block switches 137 pC per ``clk`` cycle (18.92 mW at
+1.2 V and 115 MHz). The decap cells store 2.09 nC at typical, 15 times that
+charge, and alone would hold a cycle's droop to 79 mV (6.6% of VDD), an
+upper bound that leaves out the cells' own capacitance and the grid. Their
+leakage is gate tunnelling, which is lower at slow than at typical in the
+kit's models, and adds 0.2% to the block's power at typical.
+
+The spare check holds the final database to at least 50,000 decap cells on
+at least 60% of the free rows, every one LOCKED, and to the reserve above.
+
+13.5 Timing, hold repair and ECO space
+--------------------------------------
+
+The ECO changes no net of release 1.2. It adds the 240 tie nets, and the
+router moves the wires of release 1.2 nets only where the new cells' pins
+need their tracks, so the timing moves by the coupling of the moved wires
+alone. The ECO therefore runs no timing or hold repair. Trial S4
+(runs/r1p3.rst) measured the effect at sign-off:
+
+==========================  =================  =================
+Figure                      Release 1.2        Release 1.3
+==========================  =================  =================
+Setup, slow / typ / fast    +0.220 / +1.799    +0.216 / +1.804
+                            / +2.653 ns        / +2.654 ns
+Hold, slow / typ / fast     +0.155 / +0.109    +0.155 / +0.109
+                            / +0.068 ns        / +0.069 ns
+Shift setup, slow           +3.143 ns          +3.139 ns
+``clk`` insertion / skew,   2.566 / 0.480 ns   2.574 / 0.487 ns
+slow
+Nets with new wires         --                 580, of which 240
+                                               tie nets
+==========================  =================  =================
+
+A later post-route ECO that needs hold cells, buffers or diodes finds the
+reserve of section 13.4 in every gap. The final database holds this plain
+filler by region, against ten times what release 1.2's post-route stages
+placed there (at least 500 um²):
+
+==========  ==============  ==============
+Region      Reserve (um²)   Least (um²)
+==========  ==============  ==============
+west        12,617          2,286
+C1          3,952           500
+C2          4,957           708
+south       5,503           500
+north       1,009           500
+east        279,441         3,139
+==========  ==============  ==============
+
+An ECO that needs more room in one place can take out decap cells there,
+since they carry no signal, with the router then repairing Metal1 beside
+the new cells.
+
+13.6 At the chip
+----------------
+
+The LEF of release 1.3 is release 1.2's byte for byte: the same outline,
+pins and obstructions, so nothing changes at the pins. The GDS, netlists
+and parasitics are new, and the timing models differ from release 1.2's by
+the few picoseconds of section 13.5. The netlists hold the spare, tie and
+decap cells. The decap cells add 0.04 mW of leakage at typical, and the
+spares none worth counting, since their inputs are static. The static IR
+drop stays 0.040%.
+
+13.7 Checks
+-----------
+
+``make r1p3-own-checks`` runs release 1.2's own checks on release 1.3, the
+clock tree and scan shift with ``--spares``, and three more:
+
+=======================  ========================================  ======================================
+Check                    Holds                                     Fault case
+=======================  ========================================  ======================================
+``macro-places``         each macro's origin and orientation       ``u_buf3`` one row down
+                         against the release 1.2 database
+``spares-check``         60 complete clusters, the count by        cluster 0 removed; one spare input
+                         kind, 1% to 2% of the standard cells,     on a logic net
+                         every cell within 200 um of a cluster,
+                         FIRM places, every input on its
+                         cluster's tie net, no output loaded,
+                         decap count and share, the reserve
+``pin-order``            release 1.1's pin places and sizes        as in release 1.2
+=======================  ========================================  ======================================
+
+The floorplan check runs on the placed database with the clusters and
+decap cells (``make r1p3-check-floorplan``), and sign-off's ``frozen``
+check excepts only the 60 spare flip-flops from ``clock_tree``.

@@ -17,7 +17,9 @@ set_routing_layers -signal [lindex $signal_layers 0]-$top_layer -clock [lindex $
 # Filler cells
 # -----------------------------------------------------------------------------
 
-# Plain fill only, because the decap cells can break Metal1 spacing
+# Plain fill only. Release 1.3's ECO puts decap cells into these rows, placed
+# and locked before its detailed routing, and the kit's Metal1 rules find
+# nothing on them (runs/r1p3.rst).
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

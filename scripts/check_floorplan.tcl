@@ -28,12 +28,13 @@ proc macro {pattern} {
 # Settings
 # -----------------------------------------------------------------------------
 
-# Starting utilization of the specification: section 8.1 for releases 1.0
-# and 1.2, section 11.2 for release 2.0 (VARIANT=compact). Releases 2.0 and
-# 1.2 keep u_buf1 and u_buf2 apart (VARIANT=compact or r1p2).
+# Starting utilization of the specification: section 8.1 for releases 1.0,
+# 1.2 and 1.3, section 11.2 for release 2.0 (VARIANT=compact). Releases 2.0,
+# 1.2 and 1.3 keep u_buf1 and u_buf2 apart.
 set variant          [expr {[info exists ::env(VARIANT)] ? $::env(VARIANT) : ""}]
 set compact          [expr {$variant eq "compact"}]
-set apart            [expr {$variant in {compact r1p2}}]
+set apart            [expr {$variant in {compact r1p2 r1p3}}]
+set spares           [expr {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"}]
 set spec_utilization [expr {$compact ? 0.66 : 0.53}]
 
 target settings_utilization [expr {$utilization == $spec_utilization}]  "flow utilization $utilization"
@@ -57,12 +58,14 @@ target margin [expr {[llength [lsort -unique $margins]] == 1}] \
   "core margins [lmap margin $margins { expr {$margin / double($dbu)} }] um"
 
 # Standard cells other than buffers: the floorplan removes every synthesis
-# buffer, and port, placement and repair buffers come after it
+# buffer, and port, placement and repair buffers come after it. Decap cells
+# and, with SPARES=1, spare cells are not the netlist's either.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master getType] eq "CORE_SPACER" || ($spares && [string match spare_* [$inst getName]])} continue
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![string match sg13g2_buf_* [$master getName]]} {
@@ -212,9 +215,35 @@ proc clock_root {iterm} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# With SPARES=1, spare flops whose clock pin a tie cell holds and whose
+# output is unloaded are left out
+proc tied_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set output [[$inst findITerm Q] getNet]
+  if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  if {$spares && [tied_spare $inst]} {
+    incr spare_flops
+  } else {
     incr scan_flops
   }
 }
@@ -293,7 +322,8 @@ set clk_lengths [lrange $lengths 0 6]
 set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
 target scan_chains [expr {$chains == 8 && ![llength $problems]}] "$chains chains, lengths $lengths [join $problems {, }]"
 target scan_balance [expr {$spread <= 4}] "clk chains within $spread flops of each other"
-target scan_coverage [expr {$on_chain == $scan_flops}] "$on_chain of $scan_flops scan flops on a chain"
+target scan_coverage [expr {$on_chain == $scan_flops}] \
+  "$on_chain of $scan_flops scan flops on a chain[expr {$spares ? ", $spare_flops spare flops left out" : ""}]"
 
 puts "$passed passed, $failed failed"
 if {$failed} {

@@ -24,6 +24,7 @@ parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE"
 parser.add_argument("--estimate", action="store_true")
 parser.add_argument("--corners", default=",".join(CORNERS))
 parser.add_argument("--timeout", type=int, default=1800)
+parser.add_argument("--spares", action="store_true")
 args = parser.parse_args()
 
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -58,6 +59,8 @@ sessions = {}
 start = time.time()
 for corner in corners:
     env = dict(os.environ, CORNER=corner, DATABASE=os.path.abspath(args.database), OUT=out)
+    if args.spares:
+        env["SPARES"] = "1"
     if args.estimate:
         env["ESTIMATE"] = "1"
     else:

@@ -169,6 +169,33 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[matches $gate_cells [$master getName]] || [$inst findITerm $pin] eq "NULL"} continue
   lappend clock_pins [string map {\\ {}} [$inst getName]]/$pin
 }
+# With SPARES=1, spare flops whose clock pin a tie cell holds and whose
+# output is unloaded are left out
+set spares {}
+if {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"} {
+  foreach name $clock_pins {
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || ![string match spare_* [[$iterm getInst] getName]]} continue
+    set output [[[$iterm getInst] findITerm Q] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          lappend spares $name
+        }
+      }
+    }
+  }
+  set kept {}
+  foreach name $clock_pins {
+    if {$name ni $spares} {
+      lappend kept $name
+    }
+  }
+  set clock_pins $kept
+  say "spare flops left out: [llength $spares]"
+}
 set unclocked {}
 foreach name $clock_pins {
   if {![dict exists $trees clk sinks $name] && ![dict exists $trees hclk sinks $name]} {

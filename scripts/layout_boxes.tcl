@@ -19,7 +19,7 @@ set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[string match *fill* [$master getName]]} continue
+  if {[$master getType] eq "CORE_SPACER"} continue
   set kind cell
   if {[$master isBlock]} {
     set kind macro

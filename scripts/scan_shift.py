@@ -28,6 +28,8 @@ parser.add_argument("--liberty", default=os.path.join(kit, "sg13g2_stdcell", "li
 parser.add_argument("--fault", choices=["skip", "reset"],
                     help="damage a copy of the netlist in the middle of chain 3 (skip: the next flop takes its scan "
                          "input from ahead of the victim, reset: the victim is held in reset)")
+parser.add_argument("--spares", action="store_true",
+                    help="leave out spare flops (spare_*) whose clock pin a tie cell holds")
 options = parser.parse_args()
 os.makedirs(options.work, exist_ok=True)
 os.makedirs(os.path.dirname(os.path.abspath(options.report)), exist_ok=True)
@@ -521,6 +523,19 @@ class Netlist:
                     pending.append((self.output_net(instance), inversion ^ self.sense(instance)))
         return found
 
+    # A spare flop is left unconnected, its clock pin on a tie cell and its
+    # outputs unloaded
+    def tied_spare(self, instance):
+        if not label(instance).startswith("spare_"):
+            return False
+        cell_name, pins = self.instances[instance]
+        cell = self.cells[cell_name]
+        drivers = self.drivers[pins.get(cell["scan"]["clock"][0])]
+        tied = len(drivers) == 1 and drivers[0][0] != "port" and self.instances[drivers[0][0]][0].startswith("sg13g2_tie")
+        loaded = any(isinstance(pins.get(pin), str) and (self.loads[pins[pin]] or pins[pin] in self.scan_outputs)
+                     for pin in cell["outputs"])
+        return tied and not loaded
+
     # The port that drives a net through buffers, inverters and clock gates
     def source(self, net):
         inversion = 0
@@ -610,6 +625,10 @@ def trace(netlist, problems):
             problems.append(f"chain {index}: flops on {chain['clock']}, expected {clock_name} alone")
 
     every = {instance for instance in netlist.instances if netlist.scan(instance) is not None}
+    if options.spares:
+        spares = {instance for instance in every if netlist.tied_spare(instance)}
+        print(f"spare flops left out: {len(spares)}")
+        every -= spares
     unchained = sorted(every - chained)
     for instance in unchained[:10]:
         problems.append(f"{label(instance)} is in no chain")

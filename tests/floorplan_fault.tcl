@@ -2,7 +2,7 @@
 # floorplan_fault.tcl  Placed database with u_buf1 flipped
 # =============================================================================
 
-read_db $::env(BUILD)/scan.odb
+read_db $::env(DATABASE)
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *u_buf1.u_macro [$inst getName]]} {

@@ -5,7 +5,7 @@
 # u_buf2 moves north until it abuts u_buf1, as in releases 1.0 and 1.1, so
 # scripts/check_floorplan.tcl must fail its column_gap target
 
-read_db $::env(BUILD)/scan.odb
+read_db $::env(DATABASE)
 
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
