@@ -568,22 +568,25 @@ pin-plan: $(ECO)/final.odb
 # - the release 1.0 layout and the release 1.1 ECO on it, then the sign-off
 #   and own checks of releases 1.0 and 1.1;
 # - the release 2.0 layout and its sign-off;
-# - the release 1.2 layout, then beside each other release 1.2's sign-off
-#   (its frozen check starts from the release 1.1 database) and release
-#   1.3's spare and decap ECO on it with its sign-off.
-# The own checks of releases 2.0, 1.2 and 1.3 read the release 1.1
-# database too. The lanes call the laid-anew makes directly, so that no two
-# makes share a build folder. Each part runs to its end, and any failure
-# fails the target.
+# - the release 1.2 layout, then release 1.3's spare and decap ECO on it
+#   beside release 1.2's sign-off (its frozen check starts from the release
+#   1.1 database), then release 1.3's sign-off.
+# Release 1.3's sign-off waits for release 1.2's, because four sign-offs
+# side by side ran out of the machine's 48 GB. The own checks of releases
+# 2.0, 1.2 and 1.3 read the release 1.1 database too. The lanes call the
+# laid-anew makes directly, so that no two makes share a build folder. Each
+# part runs to its end, and any failure fails the target.
 signoff: $(ECO)/synth.v
 	@start=$$(date +%s); \
 	$(MAKE) eco-gds & layouts=$$!; \
 	$(COMPACT_MAKE) relaid-signoff-run & compact=$$!; \
 	$(R1P2_MAKE) gds; r1p2=$$?; \
-	if test $$r1p2 -eq 0; then $(R1P3_MAKE) relaid-signoff-run; else false; fi & r1p3=$$!; \
+	if test $$r1p2 -eq 0; then $(R1P3_MAKE) gds; else false; fi & r1p3=$$!; \
 	wait $$layouts; layouts=$$?; \
 	$(MAKE) signoff-releases & releases=$$!; \
 	test $$r1p2 -eq 0 && $(R1P2_MAKE) relaid-signoff-run; r1p2=$$?; \
+	wait $$r1p3; r1p3=$$?; \
+	if test $$r1p3 -eq 0; then $(R1P3_MAKE) relaid-signoff-run; else false; fi & r1p3=$$!; \
 	$(R1P2_MAKE) -k relaid-own-checks; r1p2_checks=$$?; \
 	wait $$compact; compact=$$?; \
 	$(COMPACT_MAKE) -k relaid-own-checks; compact_checks=$$?; \
@@ -751,7 +754,7 @@ r1p2-picture: r1p2-gds
 # Release 1.3's routed GDS, and its cells with the spare clusters marked
 r1p3-picture: r1p3-gds
 	$(PYTHON_EXE) scripts/gds_picture.py $(R1P3)/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp runs/r1p3_layout.png
-	grep -oE "^ *- spare_[^ ]+" $(R1P3)/final.def | sed 's/^ *- //' > $(R1P3)/spare_cells.txt
+	awk '/^COMPONENTS/,/^END COMPONENTS/' $(R1P3)/final.def | grep -oE "^ *- spare_[^ ]+" | sed 's/^ *- //' > $(R1P3)/spare_cells.txt
 	DATABASE=$(R1P3)/final.odb BOXES=$(R1P3)/boxes.txt NEW_CELLS=$(R1P3)/spare_cells.txt \
 	  openroad -exit -no_init scripts/layout_boxes.tcl > $(R1P3)/boxes.log
 	$(PYTHON_EXE) scripts/layout_picture.py $(R1P3)/boxes.txt runs/r1p3_spares.png
