@@ -23,8 +23,15 @@ run of release 1.1 (X1). Rows Y1 to Y14 come from the review of the release
 and supply straps, the channel rows against the cells that release 1.1
 placed there, the SRAM read paths and clock leaves at the new distances, the
 gap against the two rules and the IR drop were worked through the plan, the
-release 1.1 database and the databases of trial M2. Bench runs are named by
-their ``+test=`` argument.
+release 1.1 database and the databases of trial M2. Rows Z1 to Z5 come
+from the review of the release 1.3 plan before layout, and rows Z6 to Z17
+from the review of the specification, section 13, in which a two-gate
+change and a new register were built from the nearest clusters in channel
+C2 and in the east field, the ECO paths timed at slow, the spare
+flip-flops' clock, reset and scan joins traced, the scan-shift and
+four-state checks run with spare flip-flops in the netlist and cells placed
+beside the post-route ECO's cells, all on the database of trial S4. Bench
+runs are named by their ``+test=`` argument.
 
 +------+------------------------------------------+----------+----------------------------------------+--------------------------------+
 | ID   | Failing case                             | Severity | Fix                                    | Covered by                     |
@@ -300,6 +307,106 @@ their ``+test=`` argument.
 |      | one Metal5 net along it, 0.38 um from    |          | full deck judges it.                   |                                |
 |      | u_buf2's outline at the closest.         |          |                                        |                                |
 +------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z1   | Decap placed before routing is deleted   | high     | The decap cells are placed LOCKED,     | make r1p3-own-checks           |
+|      | by remove_fillers in the antenna rounds  |          | which remove_fillers leaves in place   | (spares-check decap_count),    |
+|      | and post-route ECO stages, since the     |          | (section 13.4).                        | the Metal1 run (runs/r1p3.rst) |
+|      | kit's LEF calls it a spacer, and the     |          |                                        |                                |
+|      | final database would hold none.          |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z2   | A spare flip-flop on no tree and in no   | high     | The three checks leave out spare       | the three checks on release    |
+|      | chain fails the clock-tree (clocked),    |          | flip-flops whose clock pin a tie cell  | 1.3 with the option, and on    |
+|      | scan-shift and floorplan (scan_coverage) |          | holds and whose output is unloaded,    | release 1.2 without it         |
+|      | checks that the releases share.          |          | with --spares or SPARES=1, set only    |                                |
+|      |                                          |          | for release 1.3.                       |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z3   | An ECO on the routed release 1.2         | medium   | CI runs the spare and decap insertion  | CI's time                      |
+|      | database would make CI build release 1.2 |          | on release 1.2's placed database,      |                                |
+|      | through routing, about 35 minutes.       |          | which CI builds already; the routed    |                                |
+|      |                                          |          | ECO runs only in make signoff.         |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z4   | A structure or frozen exception written  | medium   | signoff/lazurite_1p3.toml holds only   | sign-off of release 1.3 (trial |
+|      | ahead of a run can match nothing and     |          | the exception that a run printed: the  | S4, run F11)                   |
+|      | fail.                                    |          | added spare flip-flops under           |                                |
+|      |                                          |          | clock_tree.                            |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z5   | frozen holds no macro, so a moved macro  | low      | make r1p3-own-checks compares each     | make macro-places and its      |
+|      | would pass sign-off.                     |          | macro's origin and orientation with    | fault case (u_buf3 one row     |
+|      |                                          |          | the release 1.2 database.              | down)                          |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z6   | The ECO budget took 0.85 ps/um, the      | high     | Section 13.2 gives the budget per path | the review's in-memory ECO     |
+|      | rising edge of sg13g2_nand2_1, and left  |          | (gate delays plus twice the distance   | with placement estimates; no   |
+|      | out the gates' own delay. A nand2 and an |          | at the worst edge, 1.6 to 1.8 ps/um    | project test applies a         |
+|      | inv_2 from cluster 56 gating the worst   |          | for x1 NOR, AOI, OAI and XOR types)    | reference ECO                  |
+|      | clk endpoint                             |          | and the endpoints that afford a change |                                |
+|      | (u_solver.g_sum[3].total_b[40]_reg/D,    |          | at full reach, calls 200 um the        |                                |
+|      | 110 um away) add 0.541 ns, estimated,    |          | placement's reach rather than a timing |                                |
+|      | against +0.216 ns of slack.              |          | bound, and asks for sign-off timing of |                                |
+|      |                                          |          | every ECO.                             |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z7   | The new register's CLK was to join the   | high     | Section 13.3 has CLK join a free leaf  | sign-off equiv and gatesim of  |
+|      | nearest clk leaf, but 898 of 908 leaves  |          | of the same clock gate, or a spare     | an ECO release against its RTL |
+|      | lie below one of 49 clock gates. In C2   |          | buffer fed from one.                   | (not run: no metal-only ECO    |
+|      | and in the east field the nearest leaf   |          |                                        | has been made)                 |
+|      | belongs to another gate than the         |          |                                        |                                |
+|      | registers the new one works with.        |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z8   | Four spare flip-flops lie more than the  | medium   | Section 13.3 leaves padding stages and | the review's leaf listing with |
+|      | tree's 300 um reach from their nearest   |          | macro clock nets out, and beyond 300   | STA at slow                    |
+|      | free leaf (437 um at most), and for      |          | um uses a spare buffer as a twin.      |                                |
+|      | cluster 17 the nearest is a padding      |          |                                        |                                |
+|      | stage that drives only u_buf3's clock    |          |                                        |                                |
+|      | pin, which would arrive 97 ps later.     |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z9   | The 10-site reserve could not hold an    | medium   | The reserve is 13 sites at every gap   | run F11: plain runs of 13      |
+|      | sg13g2_buf_8 (13 sites): the west strip  |          | with decap (flow/r1p3/config.tcl).     | sites by region                |
+|      | kept 4 runs of 13 sites, and a buf_8     |          |                                        | (runs/r1p3.rst)                |
+|      | beside hold23032 in C2 went 190 um away. |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z10  | The checks decided spare from the clock  | medium   | A spare is left out only with its      | make r1p3-own-checks; the      |
+|      | pin alone, so a spare flip-flop whose    |          | clock tied and its output unloaded.    | review's half-connected        |
+|      | output drives logic with its clock still |          | The spare check holds the release as   | netlist (no fault case in the  |
+|      | tied passed scan shift; and the spare    |          | delivered, and an ECO release restates | project)                       |
+|      | check fails on any legitimate ECO.       |          | its counts.                            |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z11  | make r1p3-check-floorplan reads the      | medium   | The floorplan check stays a placement  | make scan-shift on release     |
+|      | placed database that CI builds from      |          | check, as CI asks. On the final        | 1.3; chain balance on the      |
+|      | release 1.2's placement, so its chain    |          | database scan shift traces every chain | final database not checked     |
+|      | targets never see release 1.3's final    |          | and every scan flip-flop, spares left  |                                |
+|      | database.                                |          | out, and must shift every bit.         |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z12  | Section 13.3 cited a section 8.5 that    | low      | The text cites section 6.1 and puts    | review of section 13.3         |
+|      | does not exist, and a fourth ECO         |          | each new flip-flop into the shortest   |                                |
+|      | flip-flop in a 633-flop chain breaks the |          | clk chain nearby.                      |                                |
+|      | balance of four.                         |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z13  | Coverage was measured to a cluster's     | low      | Clusters are placed whole within 25 ×  | make r1p3-own-checks           |
+|      | centre: a flip-flop lay 108.5 um from    |          | 12 um of their centre, and coverage is | (spares-check spare_reach)     |
+|      | its centre, and 34 standard cells were   |          | measured to the nearest spare of each  |                                |
+|      | more than 200 um from every spare        |          | kind, with clusters added where        |                                |
+|      | flip-flop (223 um at most).              |          | needed.                                |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z14  | With every tie low, a NAND2 with one     | low      | Each cluster holds an sg13g2_tiehi,    | make r1p3-own-checks           |
+|      | input unused, or an O21AI with B1        |          | and section 13.3 says which pins may   | (spares-check spare_kinds)     |
+|      | unused, gives a constant 1.              |          | stay tied low.                         |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z15  | Section 13.3 said every register of the  | low      | The text says so, with the distance to | the review's reset-net listing |
+|      | domain is reset. Only 431 registers are  |          | a reset net with a free load (222 um   |                                |
+|      | on the clk reset tree, and the datapath  |          | on average, 522 um at most) and the    |                                |
+|      | registers have RESET_B tied high.        |          | recovery slack (+4.2 ns).              |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z16  | Release 1.3 is not timing-identical to   | low      | Section 13.5 states the reroute and    | sign-off of release 1.3 and    |
+|      | release 1.2: 308 of its nets were        |          | gives release 1.3's own margins.       | make clock-tree                |
+|      | rerouted, 19 of them clock nets, and     |          |                                        |                                |
+|      | slow skew rose from 0.480 to 0.487 ns.   |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+| Z17  | The share 1.61% was 840 / (51,483 +      | low      | The figures are corrected.             | review of section 13           |
+|      | 840). The leaf counts 913 and 816 held   |          |                                        |                                |
+|      | hclk's leaves, the farthest free leaf    |          |                                        |                                |
+|      | was 437 um and not 441 um, and section   |          |                                        |                                |
+|      | 13.1 cited a trial T2 that runs/r1p3.rst |          |                                        |                                |
+|      | does not name.                           |          |                                        |                                |
++------+------------------------------------------+----------+----------------------------------------+--------------------------------+
+
 
 
 2 Results from the routed layout
@@ -411,3 +518,60 @@ runs/releases.rst). The other rows are covered by the text they corrected.
 | Y14  | Sign-off drc with the main and extra rules finds nothing, and make         | met    |
 |      | drc-markers reads 0 markers in the 9 reports.                              |        |
 +------+----------------------------------------------------------------------------+--------+
+
+5 Results of release 1.3
+========================
+
+The rows of the release 1.3 reviews whose cover needs the layout were read
+from trial S5 (commit ``6030db9``), whose final database run F11 built
+again, and from CI. The other rows are covered by the text they corrected
+or stay open as listed.
+
++------+----------------------------------------------------------------------------+--------+
+| ID   | Release 1.3, S5                                                            | Result |
++======+============================================================================+========+
+| Z1   | The final database holds 47,253 decap cells, every one LOCKED              | met    |
+|      | (spares-check decap_count), after the antenna rounds and filler placement  |        |
+|      | of the ECO; the kit's Metal1 rules find nothing (runs/r1p3.rst, section    |        |
+|      | 4).                                                                        |        |
++------+----------------------------------------------------------------------------+--------+
+| Z2   | On release 1.3 the clock-tree check leaves out 63 spare flip-flops and     | met    |
+|      | passes at every corner, and scan shift leaves out 63 and shifts every      |        |
+|      | chain with 0 mismatches. The floorplan check on CI's placed database,      |        |
+|      | which holds 60 clusters, passes scan_coverage with 60 left out. On release |        |
+|      | 1.2, without the option, the floorplan check gives its F9 lines unchanged. |        |
++------+----------------------------------------------------------------------------+--------+
+| Z3   | CI passed in a fresh clone with an empty HOME at 6030db9 in 2,400 s and at | open   |
+|      | abb8a1e in 1,922 s, each beside a run of make signoff. Release 1.3's part  |        |
+|      | reuses release 1.2's placed database, and its insertion took 10 s. CI's    |        |
+|      | time alone was not measured, and under that load it was over the 20-minute |        |
+|      | aim.                                                                       |        |
++------+----------------------------------------------------------------------------+--------+
+| Z4   | The only exception, spare_*_sdfrbpq_1_*, was added after S4's frozen       | met    |
+|      | printed 60 added spare flip-flops; S5 and F10 pass frozen with clock_tree: |        |
+|      | frozen.except allows 63 changes.                                           |        |
++------+----------------------------------------------------------------------------+--------+
+| Z5   | make macro-places: all five macros at release 1.2's origin and             | met    |
+|      | orientation; its fault case fails place_u_buf3 at y = 372.42 um against    |        |
+|      | 376.20 um.                                                                 |        |
++------+----------------------------------------------------------------------------+--------+
+| Z9   | Plain runs of 13 sites or more: west 498, C1 97, C2 139, south 143, north  | met    |
+|      | 47, east 6,622, against 4, 2, 3, 9, 0 and 570 with the 10-site reserve.    |        |
++------+----------------------------------------------------------------------------+--------+
+| Z10  | A spare flip-flop is left out only with its clock tied and its output      | open   |
+|      | unloaded; no fault case in the project loads a spare output with its clock |        |
+|      | tied.                                                                      |        |
++------+----------------------------------------------------------------------------+--------+
+| Z11  | Scan shift on release 1.3's final netlist traces 8 chains (632 to 633 clk  | open   |
+|      | flip-flops each, 53 hclk) with 0 scan flip-flops in no chain. Chain        |        |
+|      | balance is held on the placed database only.                               |        |
++------+----------------------------------------------------------------------------+--------+
+| Z13  | spares-check: every standard cell within 199.0 um of a spare of each kind, | met    |
+|      | the flip-flop the farthest.                                                |        |
++------+----------------------------------------------------------------------------+--------+
+| Z14  | spares-check: 63 sg13g2_tiehi, one per cluster.                            | met    |
++------+----------------------------------------------------------------------------+--------+
+| Z16  | 319 release 1.2 nets rerouted, 21 of them clock nets; setup at slow +0.198 | met    |
+|      | ns against +0.220 ns, skew at slow 0.481 ns against 0.480 ns.              |        |
++------+----------------------------------------------------------------------------+--------+
+

@@ -755,3 +755,126 @@ kit's reports hold no marker, inside the macros included (``make
 r1p2-own-checks``, ``drc-markers``). The 1,288 M2.b and 258 NW.b1 markers
 of releases 1.0 and 1.1 (section 11) are gone, since ``u_buf2`` stands 3.78
 um below ``u_buf1``.
+
+15 Release 1.3
+==============
+
+Release 1.3 is release 1.2's block with spare cells for metal-only ECOs and
+decap cells in its free rows (specification, section 13). It replaces
+release 1.2 at the chip: its LEF is release 1.2's byte for byte, with the
+same outline, the same 247 signal pins with the same edge, layer, place,
+size and order, the same supply pins and the same obstructions, so the
+chip's wires to the block stay. The function, the registers and the ID
+register (0x4C43_0201) are release 1.2's. Its views are written by ``make
+r1p3-views`` into ``build/r1p3/views``, with the same files and checks as
+section 2. Every figure of this section comes from run F11, one ``make -k
+signoff RECORD=--record`` at commit ``abb8a1e`` in a fresh clone with an
+empty build folder (runs/releases.rst, section 5).
+
+15.1 Spare cells for the chip's ECO flow
+----------------------------------------
+
+The block holds 63 spare clusters over its whole standard-cell area, the
+west strip and both channels included. Each holds two ``sg13g2_inv_2``, an
+``sg13g2_buf_2``, an ``sg13g2_buf_4``, two ``sg13g2_nand2_1``, two
+``sg13g2_nor2_1``, an ``sg13g2_a21oi_1``, an ``sg13g2_o21ai_1``, an
+``sg13g2_xor2_1``, an ``sg13g2_xnor2_1``, an ``sg13g2_mux2_1``, an
+``sg13g2_sdfrbpq_1`` and an ``sg13g2_tiehi``, placed FIRM within 25 um by
+12 um of its centre. Every standard cell lies within 200 um of a spare of
+each kind. The table gives the names that the chip's ECO flow needs.
+
+=================================  ==================================================
+Object                             Name
+=================================  ==================================================
+Spare cell                         ``spare_<cluster>_<cell>_<index>``, for example
+                                   ``spare_11_nand2_1_0``
+Tie-low cell of a cluster          ``spare_<cluster>_tielo_<index>``, four a cluster
+Tie net                            ``spare_<cluster>_tie_<index>``, eight inputs a
+                                   net, loaded only by its cluster's spares
+Cluster centres                    ``build/r1p3/spares.txt`` (cluster, x, y in um)
+=================================  ==================================================
+
+Every spare input is on a tie net, and every spare output is open. An
+input is freed by cutting its branch of the tie net, which has a via of its
+own at each pin. The specification, section 13.3, gives the rules for a
+gate change and for a new register: the clock from a free leaf of the same
+clock gate, the reset from the cluster's tie-high or the reset tree, and
+the scan link into the shortest ``clk`` chain nearby. Every ECO release must
+pass sign-off, ``equiv`` and ``gatesim`` against its changed RTL included.
+
+15.2 Cells and area
+-------------------
+
+The table compares release 1.3 with release 1.2. The decap cells are
+spacers to the kit and count in neither the cells nor the area.
+
+====================================  ===========  =====================
+Figure                                Release 1.2  Release 1.3
+====================================  ===========  =====================
+Placed cells, fill and decap aside    51,483       52,680
+Spare cells                           --           945
+Spare tie-low cells                   --           252
+Standard-cell area (um²)              795,725      810,356
+Utilization after routing             58.5%        59.1%
+Decap cells                           --           47,253 on 585,917 um²
+Scan flip-flops in 8 chains           4,480        4,480
+====================================  ===========  =====================
+
+15.3 Timing and clocks
+----------------------
+
+The table gives sign-off's worst slacks of release 1.3 in both modes.
+
+========  ====================  ====================
+Corner    ``func`` setup/hold   ``shift`` setup/hold
+========  ====================  ====================
+slow      +0.198 / +0.155 ns    +3.135 / +0.155 ns
+typical   +1.803 / +0.109 ns    +5.114 / +0.109 ns
+fast      +2.652 / +0.069 ns    +6.230 / +0.069 ns
+========  ====================  ====================
+
+The worst setup path at slow runs from ``up_ready`` into the egress, as in
+release 1.2, with 22 ps less slack where the ECO rerouted its neighbours.
+The clock tree is release 1.2's, with 21 of its nets rerouted around the
+new cells. The table gives the ``clk`` tree measured by ``make clock-tree``
+and the mean arrival at the port registers from sign-off's ``clocks``
+check.
+
+=======  ==============  ==============  =========  =====================
+Corner   Earliest (ns)   Insertion (ns)  Skew (ns)  Port registers (ns)
+=======  ==============  ==============  =========  =====================
+slow     1.829           2.567           0.481      2.132
+typical  1.172           1.659           0.314      1.367
+fast     0.801           1.161           0.246      0.937
+=======  ==============  ==============  =========  =====================
+
+The port registers' mean arrival is within 1 ps of release 1.2's, so the
+port budgets hold as stated. The clock-pin slew at typical is at most
+76.8 ps, as in release 1.2.
+
+15.4 Power and IR drop
+----------------------
+
+The table gives the power of release 1.3 on the release 1.1 bench's
+activity at the typical corner, from ``make power-ratios`` and sign-off's
+``power`` check.
+
+===============================  ==========  ==========  ==========
+Figure                           Full load   Half load   Idle
+===============================  ==========  ==========  ==========
+Standard cells (mW)              18.96       10.26       1.54
+Share of full load               1.0000      0.5414      0.0813
+Sign-off ``power`` (mW)          20.84       --          --
+===============================  ==========  ==========  ==========
+
+The decap cells add 0.04 mW of leakage at typical and hold 1.63 nF between
+the rails. The grid is release 1.2's, and the static IR drop is 0.038%,
+against 0.040% in release 1.2.
+
+15.5 DRC
+--------
+
+Release 1.3 is signed off with the kit's main and extra DRC rules, and the
+kit's reports hold no marker, inside the macros included (``make
+r1p3-own-checks``, ``drc-markers``). Its Metal1 rules (M1.a to M1.i) find
+nothing beside the decap cells.

@@ -1344,35 +1344,35 @@ Release 1.3 is a placement ECO on the routed release 1.2 database
 (``flow/spares.tcl``, ``make r1p3-gds``, build folder ``build/r1p3``). The
 ECO removes the filler cells, places the spare clusters and then the decap
 cells into the free rows with every release 1.2 cell held, ties the spare
-inputs, and routes the tie nets with the router repairing only what the new
+inputs and routes the tie nets, with the router repairing only what the new
 cells touch. Plain filler then takes the sites that are left, and the
-antenna rounds of ``flow/procs.tcl`` run as in every stage. Sign-off's
-``frozen`` check holds ports, pins, pin order, outline, placement and clock
-tree to the release 1.2 database.
+antenna rounds of ``flow/procs.tcl`` run as in every routing stage.
+Sign-off's ``frozen`` check holds ports, pins, pin order, outline, placement
+and clock tree to the release 1.2 database.
 
 The other way open was release 1.2's flow with the spare clusters placed
 before detailed placement and the decap cells before detailed routing. It
 lays out the whole block again, for about 60 minutes of run time and a new
 timing closure, and its placement and tree would differ from release 1.2's.
-The ECO keeps release 1.2's signed-off placement and tree, and its trial
-(T2, runs/r1p3.rst) placed all 60 clusters and 50,755 decap cells and routed
-with no violation in ten minutes, so the ECO was chosen.
+Trial S2 (runs/r1p3.rst) placed every cluster and decap cell on the routed
+release 1.2 database and routed them with no violation in ten minutes, so
+the ECO was chosen and the other way was not tried.
 
 13.2 Spare clusters
 -------------------
 
 A cluster holds the cells that the likely metal-only changes need: a wrong
 or missing inversion, a changed condition on a select or enable, a changed
-comparison bit, a changed multiplexer, and a register that holds a flag one
-cycle longer. Its flip-flop is the design's resettable scan flip-flop. The
-table gives one cluster.
+comparison bit, a changed multiplexer, a constant, and a register that holds
+a flag one cycle longer. Its flip-flop is the design's resettable scan
+flip-flop. The table gives one cluster.
 
 =====================  =====  ==============================================
 Cell                   Count  Use
 =====================  =====  ==============================================
 ``sg13g2_inv_2``       2      inversion, or a buffer pair
 ``sg13g2_buf_2``       1      buffer on a new branch
-``sg13g2_buf_4``       1      driver of a long ECO wire or a fanout of 8
+``sg13g2_buf_4``       1      driver of a long ECO wire or a new leaf
 ``sg13g2_nand2_1``     2      AND and OR terms
 ``sg13g2_nor2_1``      2      AND and OR terms
 ``sg13g2_a21oi_1``     1      AND-OR term in one cell
@@ -1380,91 +1380,120 @@ Cell                   Count  Use
 ``sg13g2_xor2_1``      1      comparison bit, parity
 ``sg13g2_xnor2_1``     1      equality bit
 ``sg13g2_mux2_1``      1      changed select
-``sg13g2_sdfrbpq_1``   1      register with reset
+``sg13g2_sdfrbpq_1``   1      register
+``sg13g2_tiehi``       1      constant 1 for an unused input or ``RESET_B``
 ``sg13g2_tielo``       4      tie-offs, eight inputs each
 =====================  =====  ==============================================
 
-Each cluster holds 14 spare cells and 4 tie cells. The 60 clusters hold 840
-spare cells, 1.61% of the 51,483 standard cells of release 1.2.
+Each cluster holds 15 spare cells and 4 tie cells. The 63 clusters hold 945
+spare cells, 1.84% of the 51,483 standard cells of release 1.2.
 
-The pitch follows from the wire that an ECO path can afford at the slow
-corner. An ECO path runs from the changed logic to the cluster and back,
-twice the distance between them. A unit-strength gate at slow
-(``sg13g2_nand2_1``) adds about 0.85 ps per micron of wire at 0.169 fF/um
-(the flow's Metal2 capacitance with sign-off's slow factor of 1.12), an
-``sg13g2_buf_4`` about 0.2 ps. An ECO path of x1 gates may spend 0.35 ns on
-its two wires, about a tenth of the clock period less the clock
-uncertainty, which gives 200 um each way. Every standard cell therefore lies
-within 200 um (Manhattan) of the centre of a complete cluster. A path with
-less slack than its ECO wire takes the cluster's ``sg13g2_buf_4`` as its
-driver.
+The reach of 200 um sets the pitch. Every standard cell lies within 200 um
+(Manhattan) of a spare of every kind, and a change anywhere then finds its
+cells within that distance. The reach is a choice of density, about 1.8% of
+the cells, and not a timing bound. An ECO path runs from the changed logic
+to the cluster and back, twice the distance between them. At the slow
+corner a unit-strength gate adds 0.8 to 1.8 ps per micron of wire at its
+worst edge (``sg13g2_nand2_1`` 1.21, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``
+and ``sg13g2_xor2_1`` about 1.58, ``sg13g2_o21ai_1`` 1.83) and
+``sg13g2_buf_4`` 0.2 ps, at 0.17 to 0.21 fF/um. The outbound wire stays on
+the logic's own driver, and the cluster's ``sg13g2_buf_4`` can drive only
+the return. A two-gate change at the full reach therefore adds up to
+0.72 ns of wire through x1 drivers both ways, or 0.40 ns with the
+``sg13g2_buf_4`` on the return, to the gates' own 0.3 to 0.4 ns. On the
+flow's slow parasitics of release 1.2, which read about 0.29 ns below
+sign-off's, 89% of the 9,354 ``clk`` endpoints have 0.8 ns of slack or more.
+A change on a path with less needs a nearer cluster, a stronger driver or a
+change of its logic, and every ECO must pass sign-off timing before it is
+released.
 
 The clusters lie on a grid in each region of section 8.2. Each region is cut
 into tiles whose corners lie within 200 um of their centre, and a cluster is
-placed at each tile's centre, its cells in the free sites nearest to it. A
-tile whose centre lies over ``u_coef`` and whose nearest row lies in another
-region gets no cluster. A last pass would add a cluster at any cell left
-more than 200 um from a cluster, and added none. The table gives the
-clusters by region.
+placed at each tile's centre. Its cells go together into the free sites
+within 25 um in x and 12 um in y (three rows) of that point, or of the
+nearest point within 96 um that has room for all of them. A tile whose
+centre lies over ``u_coef`` and whose nearest row lies in another region gets
+no cluster. A last pass adds a cluster at the cell farthest from a spare of
+some kind until every cell is within 200 um of one of each kind, and added
+three. The table gives the clusters by region.
 
-==========  ========  ============================
+==========  ========  ==========================================
 Region      Clusters  Grid
-==========  ========  ============================
+==========  ========  ==========================================
 west        6         1 × 6 along the strip
 C1          4         4 along the channel
 C2          4         4 along the channel
 south       8         4 × 2
 north       2         beside ``u_coef``, one a side
-east        36        6 × 6
-==========  ========  ============================
+east        39        6 × 6, and 3 from the last pass
+==========  ========  ==========================================
 
-The farthest standard cell lies 186.0 um from a cluster's centre.
-``build/r1p3/spares.txt`` lists the clusters with their centres. Spare cells
-are named ``spare_<cluster>_<cell>_<index>`` and their tie cells
-``spare_<cluster>_tielo_<index>``. They are placed FIRM, so no later
-legalization moves them.
+The farthest standard cell lies 199.0 um from its nearest spare flip-flop,
+the kind that lies farthest. ``build/r1p3/spares.txt`` lists the clusters
+with their centres. Spare cells are named ``spare_<cluster>_<cell>_<index>``
+and their tie cells ``spare_<cluster>_tielo_<index>``. They are placed FIRM,
+so no later legalization moves them.
 
 Every spare input is tied low through the tie cells of its own cluster, on
 nets ``spare_<cluster>_tie_<index>``, eight inputs a net. No other cell
-loads a tie net, so a metal-only change frees an input by cutting its
-branch of the tie net. Every spare output is left open. With its inputs low,
-the flip-flop is held in reset (``RESET_B`` low), its clock is low, and its
-output is 0.
+loads a tie net, and each input has a via of its own, so a metal-only change
+frees an input by cutting its branch of the tie net. Every spare output,
+the tie-high's too, is left open. With its inputs low, the flip-flop is held
+in reset (``RESET_B`` low), its clock is low, and its output is 0.
 
 13.3 Metal-only ECOs with the spares
 ------------------------------------
 
-A change of a few gates takes the cluster nearest to the logic it changes.
-The gate's inputs are cut from the tie net and joined to the nets that the
-change needs, and its output drives the new load, whose old driver is cut
-on the upper metals. Any unused input of a multi-input spare stays tied.
+A change of a few gates takes the nearest cluster with the cells it needs.
+The gates' inputs are cut from the tie net and joined to the nets that the
+change needs, and the output drives the new load, whose old driver is cut
+on the upper metals. An input that the change leaves unused may stay tied
+low where low is the non-controlling value: ``A2`` or ``B1`` of
+``sg13g2_a21oi_1``, ``A2`` of ``sg13g2_o21ai_1``, one input of an XOR or
+XNOR, and ``S`` of ``sg13g2_mux2_1``. An unused input of a NAND2, or ``B1``
+of ``sg13g2_o21ai_1``, goes to the cluster's ``sg13g2_tiehi``.
 
-A new register takes the cluster's ``sg13g2_sdfrbpq_1``. Its connections
-follow the clock, reset and scan schemes of sections 6 and 8.4:
+A new register takes the cluster's ``sg13g2_sdfrbpq_1``, joined by the
+clock, reset and scan schemes of sections 6.1, 6.3, 7.1 and 8.4:
 
-* ``CLK`` joins the nearest ``clk`` leaf net of the tree with fewer than
-  eight loads. 816 of the 913 leaf nets of release 1.2 have a free load
-  (fanout limit 8). A leaf with a free load lies 70 um from a cluster's
-  centre on average and 441 um at most. At that distance the added wire
-  (75 fF at slow) delays the leaf's ``sg13g2_buf_16`` and so its sinks by
-  about 0.03 ns, within the 0.12 ns left of the skew limit at slow, and the
-  ECO is timed with the leaf's other sinks.
-* ``RESET_B`` joins the nearest net of the ``clk`` domain's reset tree with
-  fewer than eight loads, or a spare buffer driven from one. Tied low until
-  then, the flip-flop is reset, as every register of the domain is.
-* ``SCE`` joins the nearest ``scan_en`` net with a free load in the same way.
-  ``SCD`` and ``Q`` go into the nearest ``clk`` chain: the link between two
-  neighbouring flip-flops of that chain is cut, the first drives ``SCD``,
-  and ``Q`` drives the ``SCD`` of the second. The chain grows by one flip-flop,
-  within the balance of four (section 8.5), so full scan holds.
+* ``CLK`` joins a leaf net below the same clock gate as the registers that
+  the new register works with, since 898 of the 908 ``clk`` leaf nets lie
+  below one of the 49 clock gates (section 7.1) and another gate's leaf would
+  clock it only when that gate is enabled. The leaf must have fewer than
+  eight loads (the fanout limit) and must not be a padding stage
+  (``clkdelay_*``) or a macro's clock net. Of release 1.3's flip-flop leaf
+  nets, 739 have a free load; the nearest lies 69 um from a spare flip-flop
+  on average and 437 um at most, and 3 spare flip-flops have none within
+  the tree's reach of 300 um. At 437 um the added wire (about 90 fF at slow)
+  delays the leaf's ``sg13g2_buf_16`` and so its sinks by about 0.03 ns,
+  within the 0.12 ns left of the skew limit at slow (section 13.5). Beyond
+  300 um, or where the right gate has no free leaf within reach, the
+  cluster's ``sg13g2_buf_4`` becomes a twin fed from that gate's leaf, as the
+  tree builder does (section 8.4), and the ECO is timed with the leaf's
+  other sinks.
+* ``RESET_B`` goes to the cluster's ``sg13g2_tiehi`` for a register without
+  reset, as the datapath registers are (only 431 registers are on the
+  ``clk`` reset tree, section 6.3). A control register joins a net of that
+  tree with fewer than eight loads. The nearest such net lies 222 um from a
+  spare flip-flop on average and 522 um at most, and the recovery slack is
+  +4.2 ns at slow.
+* ``SCE`` joins a ``scan_en`` net with a free load. ``SCD`` and ``Q`` go into
+  the shortest ``clk`` chain nearby: the link between two neighbouring
+  flip-flops of that chain is cut, the first drives ``SCD``, and ``Q`` drives
+  the ``SCD`` of the second. The seven ``clk`` chains hold 632 or 633
+  flip-flops and must stay within four of each other (the floorplan check's
+  ``scan_balance``), so several new registers go into different chains.
 * ``D`` takes the new logic, and ``Q`` its loads.
 
 An unused spare flip-flop is on no tree and in no chain. The clock-tree
 check, the scan-shift simulation and the floorplan check of release 1.3
 therefore leave out every spare flip-flop whose clock pin a tie cell holds
-(``--spares`` and ``SPARES=1``), and ``make r1p3-own-checks`` holds the
-clusters with its spare check. A spare flip-flop that an ECO connects is
-checked as any other register.
+and whose output is unloaded (``--spares`` and ``SPARES=1``), and ``make
+r1p3-own-checks`` holds the clusters with its spare check. A spare
+flip-flop that an ECO connects in part, or in full, is checked as any other
+register. The spare check holds release 1.3 as delivered, so an ECO release
+restates its counts, and its sign-off (``equiv`` and ``gatesim`` against
+the changed RTL, as for release 1.1) proves the change.
 
 13.4 Decap cells
 ----------------
@@ -1480,14 +1509,29 @@ router sees their Metal1 and keeps its spacing to them.
 The post-route stages of release 1.2 (antenna rounds, the ECO and the
 capacitance ECO) placed 54 cells of 613 um² in all: 27 antenna diodes, 19
 delay cells and 8 buffers, 228.6 um² in the west strip, 70.8 um² in C2 and
-313.9 um² in the east region. The widest were ``sg13g2_buf_8`` (13 sites)
-and ``sg13g2_dlygate4sd3_1`` (9 sites). Their loads lie anywhere, so the
-reserve is spread evenly: each gap between cells keeps its first 10 sites
-(4.8 um) as plain filler, room for a delay cell or a diode and a buffer
-beside its left neighbour, and decap cells fill the rest. A gap narrower
-than 14 sites holds no decap. The reserve in each region must hold ten times
-the area that release 1.2's post-route stages placed there, and at least
-500 um² where they placed none.
+313.9 um² in the east region. The widest was ``sg13g2_buf_8`` (13 sites),
+and the west strip took six of them. Their loads lie anywhere, so the
+reserve is spread evenly: each gap between cells keeps its first 13 sites
+(6.24 um) as plain filler, room for a buffer, a delay cell or a diode beside
+its left neighbour, and decap cells fill the rest. A gap narrower than 17
+sites holds no decap. The reserve in each region must hold ten times the
+area that release 1.2's post-route stages placed there, and at least 500 um²
+where they placed none. The final database holds this plain filler by
+region, with its runs of at least 13 and at least 16 sites:
+
+==========  =============  ===========  ============  ============
+Region      Reserve (um²)  Least (um²)  13-site runs  16-site runs
+==========  =============  ===========  ============  ============
+west        14,597         2,286        498           4
+C1          4,489          500          97            2
+C2          5,726          708          139           1
+south       6,258          500          143           6
+north       1,279          500          47            0
+east        313,833        3,139        6,622         470
+==========  =============  ===========  ============  ============
+
+A buffer and a diode together (16 sites) fit in few places, and go into two
+neighbouring gaps.
 
 The capacitance of each cell was simulated with the kit's netlist and
 models (``scripts/decap_figures.py``, ngspice AC at 1 MHz). It is 0.74 times
@@ -1497,68 +1541,58 @@ inversion layer's depth. The table gives the cells and the totals.
 =====================  ==========  =====================  ==================
 Figure                 Per cell    Release 1.3            Note
 =====================  ==========  =====================  ==================
-``sg13g2_decap_8``     35.47 fF    47,287 cells           gate area 2.84 um²
-``sg13g2_decap_4``     17.92 fF    3,468 cells            gate area 1.42 um²
-Area                   --          625,752 um²            67.1% of the free
-                                                          rows' 933,231 um²
-Capacitance, typical   --          1.74 nF                1.20 V, 25 C
-Capacitance, slow      --          1.66 nF                1.08 V, 125 C
-Leakage, typical       0.79 nW     38.8 uW                Liberty
-Leakage, slow          0.20 nW     9.7 uW                 Liberty
+``sg13g2_decap_8``     35.47 fF    44,638 cells           gate area 2.84 um²
+``sg13g2_decap_4``     17.92 fF    2,615 cells            gate area 1.42 um²
+Area                   --          585,917 um²            62.9% of the free
+                                                          rows' 932,099 um²
+Capacitance, typical   --          1.63 nF                1.20 V, 25 C
+Capacitance, slow      --          1.55 nF                1.08 V, 125 C
+Leakage, typical       0.79 nW     36.4 uW                Liberty
+Leakage, slow          0.20 nW     9.1 uW                 Liberty
 =====================  ==========  =====================  ==================
 
 At full load the block switches 137 pC per ``clk`` cycle (18.92 mW at
-1.2 V and 115 MHz). The decap cells store 2.09 nC at typical, 15 times that
-charge, and alone would hold a cycle's droop to 79 mV (6.6% of VDD), an
-upper bound that leaves out the cells' own capacitance and the grid. Their
-leakage is gate tunnelling, which is lower at slow than at typical in the
-kit's models, and adds 0.2% to the block's power at typical.
+1.2 V and 115 MHz, section 12). The decap cells store 1.96 nC at typical,
+14 times that charge, and alone would hold a cycle's droop to 84 mV (7.0% of
+VDD), an upper bound that leaves out the cells' own capacitance and the
+grid. Their leakage is gate tunnelling, which is lower at slow than at
+typical in the kit's models, and adds 0.2% to the block's power at typical.
 
-The spare check holds the final database to at least 50,000 decap cells on
-at least 60% of the free rows, every one LOCKED, and to the reserve above.
+The spare check holds the final database to at least 47,000 decap cells on
+at least 62% of the free rows, every one LOCKED, and to the reserve above.
 
 13.5 Timing, hold repair and ECO space
 --------------------------------------
 
-The ECO changes no net of release 1.2. It adds the 240 tie nets, and the
+The ECO changes no net of release 1.2. It adds the 252 tie nets, and the
 router moves the wires of release 1.2 nets only where the new cells' pins
 need their tracks, so the timing moves by the coupling of the moved wires
-alone. The ECO therefore runs no timing or hold repair. Trial S4
-(runs/r1p3.rst) measured the effect at sign-off:
+alone. The ECO therefore runs no timing or hold repair. Run F11
+(runs/releases.rst, section 5) gives the effect at sign-off:
 
 ==========================  =================  =================
 Figure                      Release 1.2        Release 1.3
 ==========================  =================  =================
-Setup, slow / typ / fast    +0.220 / +1.799    +0.216 / +1.804
-                            / +2.653 ns        / +2.654 ns
+Setup, slow / typ / fast    +0.220 / +1.799    +0.198 / +1.803
+                            / +2.653 ns        / +2.652 ns
 Hold, slow / typ / fast     +0.155 / +0.109    +0.155 / +0.109
                             / +0.068 ns        / +0.069 ns
-Shift setup, slow           +3.143 ns          +3.139 ns
-``clk`` insertion / skew,   2.566 / 0.480 ns   2.574 / 0.487 ns
+Shift setup, slow           +3.143 ns          +3.135 ns
+``clk`` insertion / skew,   2.566 / 0.480 ns   2.567 / 0.481 ns
 slow
-Nets with new wires         --                 580, of which 240
-                                               tie nets
+Nets with new wires         --                 571: 252 tie nets and
+                                               319 of release 1.2,
+                                               21 of them clock nets
 ==========================  =================  =================
 
+The worst setup path at slow is release 1.2's, from the uplink input
+``up_ready`` into the egress, 22 ps shorter of slack where its rerouted
+neighbours couple. The hold margins are release 1.2's within 1 ps.
+
 A later post-route ECO that needs hold cells, buffers or diodes finds the
-reserve of section 13.4 in every gap. The final database holds this plain
-filler by region, against ten times what release 1.2's post-route stages
-placed there (at least 500 um²):
-
-==========  ==============  ==============
-Region      Reserve (um²)   Least (um²)
-==========  ==============  ==============
-west        12,617          2,286
-C1          3,952           500
-C2          4,957           708
-south       5,503           500
-north       1,009           500
-east        279,441         3,139
-==========  ==============  ==============
-
-An ECO that needs more room in one place can take out decap cells there,
-since they carry no signal, with the router then repairing Metal1 beside
-the new cells.
+reserve of section 13.4 beside every gap's left neighbour. An ECO that
+needs more room in one place can take out decap cells there, since they
+carry no signal, and its router then repairs Metal1 beside the new cells.
 
 13.6 At the chip
 ----------------
@@ -1569,28 +1603,30 @@ and parasitics are new, and the timing models differ from release 1.2's by
 the few picoseconds of section 13.5. The netlists hold the spare, tie and
 decap cells. The decap cells add 0.04 mW of leakage at typical, and the
 spares none worth counting, since their inputs are static. The static IR
-drop stays 0.040%.
+drop is 0.038%, against 0.040% in release 1.2.
 
 13.7 Checks
 -----------
 
 ``make r1p3-own-checks`` runs release 1.2's own checks on release 1.3, the
-clock tree and scan shift with ``--spares``, and three more:
+clock tree and scan shift with ``--spares``, and two more:
 
 =======================  ========================================  ======================================
 Check                    Holds                                     Fault case
 =======================  ========================================  ======================================
 ``macro-places``         each macro's origin and orientation       ``u_buf3`` one row down
                          against the release 1.2 database
-``spares-check``         60 complete clusters, the count by        cluster 0 removed; one spare input
+``spares-check``         63 complete clusters, the count by        cluster 0 removed; one spare input
                          kind, 1% to 2% of the standard cells,     on a logic net
-                         every cell within 200 um of a cluster,
-                         FIRM places, every input on its
-                         cluster's tie net, no output loaded,
-                         decap count and share, the reserve
-``pin-order``            release 1.1's pin places and sizes        as in release 1.2
+                         every cell within 200 um of a spare of
+                         each kind, FIRM places, every input on
+                         its cluster's tie net, no output loaded,
+                         the decap count and share, the reserve
 =======================  ========================================  ======================================
 
-The floorplan check runs on the placed database with the clusters and
-decap cells (``make r1p3-check-floorplan``), and sign-off's ``frozen``
-check excepts only the 60 spare flip-flops from ``clock_tree``.
+The floorplan check is a placement check. It runs on the placed database
+with the clusters and decap cells that CI builds from release 1.2's
+placement (``make r1p3-check-floorplan``). On the final database the scan
+shift traces every chain and every scan flip-flop, the spares left out,
+and shifts every bit. Sign-off's ``frozen`` check excepts only the 63 spare
+flip-flops from ``clock_tree``.

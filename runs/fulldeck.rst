@@ -86,3 +86,18 @@ Run X2 ran sign-off's ``drc`` once more on F7's release 1.1 GDS with
 
 Sign-off still counts no marker inside the kit's macros, so the 'tool:' rows
 of releases 1.0 and 1.1 in ``signoff/pending`` stay.
+
+Run X3 ran it again with the kit's main and extra rules
+(``signoff/lazurite_eco_fulldeck.toml``) on release 1.1's GDS in the
+development build folder, the layout that F7 to F9 rebuilt, at low priority
+beside runs F10 and F11 (7,872 s):
+
+.. code-block:: text
+
+   signoff run signoff/lazurite_eco_fulldeck.toml -j 4 --only drc --out build/signoff/eco_fulldeck_x3
+   PASS  drc          3 of 3 items passed, 7872 s
+   9 reports, 1546 markers
+   FAIL  M2.b  1288 markers, u_buf1+u_buf2
+   FAIL  NW.b1  258 markers, u_buf1+u_buf2
+
+The result is X2's, and the rows stay.

@@ -206,6 +206,25 @@ side: release 1.2's took 58 minutes to its GDS, with the three detailed
 routes overlapping. The sign-offs and own checks of releases 1.0 and 1.1
 followed in the first lane and ended last.
 
+A clean run of release 1.2 at its final commit ``ee08df8`` was reported as
+one ``make -k signoff RECORD=--record`` in a fresh clone with an empty build
+folder and the lock beside it, on 14 threads, in 147 minutes. It ended
+``layouts 1.0 and 1.1: exit 0, releases 1.0 and 1.1: exit 0, release 2.0
+sign-off: exit 0, release 2.0 own checks: exit 0, release 1.2 sign-off: exit
+0, release 1.2 own checks: exit 0``, with ``SIGNOFF PASS lazurite: 29
+passed``, ``SIGNOFF PASS lazurite_eco: 30 passed``, ``SIGNOFF PASS
+lazurite_compact: 29 passed`` and ``SIGNOFF PASS lazurite_1p2: 30 passed``.
+``lock`` passed in all four, every own check passed and every fault case
+failed as it must, ``make drc-markers`` read 9 reports and 0 markers on
+releases 2.0 and 1.2, and ``runs/signoff.csv`` was written back unchanged.
+Release 1.2 gave F9's figures: setup +0.220 ns at slow, hold +0.068 ns at
+fast, clock tree 2.566 / 0.480 ns at slow and IR drop 0.040%. The load
+average stayed between 22 and 36 on 15 cores while the three layouts were
+built. Its build folder and logs are not on this machine, so these lines
+are as reported and were not read here. It is the clean run of release 1.2
+at its final commit, and with it ``lock`` has passed in a record run of
+release 1.2.
+
 Open for release 1.2: the items listed for all releases in the README. Its
 hold margin at fast is +0.068 ns, on ``bf_line[0]`` into the ingress.
 
@@ -213,3 +232,79 @@ CI (``.ci/run`` in a fresh clone with an empty HOME) passed at ``374bb5a``
 in 884 s, at ``dddd7ca``, the design commit of F9, in 1,092 s, beside F9,
 and at the records commit ``e3c6509`` in 655 s.
 
+
+5 Release 1.3
+=============
+
+Release 1.3 is the design and flow of commit ``6030db9``, which run F11
+built. It is release 1.2 with 63 spare clusters and 47,253 decap cells in
+its free rows, added by an ECO on the routed release 1.2 database
+(specification, section 13). Every pin, the outline, every macro and every
+release 1.2 cell keep release 1.2's places, and the clock tree is release
+1.2's. Trials S1 to S5 chose the way and the settings (runs/r1p3.rst).
+
+Run F10 was one ``make -k signoff RECORD=--record`` at commit ``6030db9``
+in a fresh clone with an empty build folder, on 14 threads, from 14:06 UTC.
+CI (2,400 s) and the sign-off and own checks of trial S5 ran beside its
+layouts, and a ``--release`` sign-off of S5 and a DRC run (X3) beside its
+sign-offs. Its layouts reached their GDS, release 1.2 in 87 minutes with
+the final DEF of F9 (same SHA-256) and release 1.3 with the final DEF and
+database of S5. Release 2.0's sign-off ended ``SIGNOFF PASS
+lazurite_compact: 29 passed``. At about 16:00 the kernel ran out of memory
+and killed the sign-offs of releases 1.0, 1.2 and 1.3 (their main processes
+held 4.8 to 6.0 GB each), with four sign-offs of the run and two more beside
+it in the machine's 48 GB:
+
+.. code-block:: text
+
+   make[1]: *** [Makefile:621: relaid-signoff-run] Killed
+   make[1]: *** [Makefile:621: relaid-signoff-run] Killed
+   make[1]: *** [Makefile:479: signoff-run] Killed
+
+F10 was stopped at 16:12 and is no record. Commit ``abb8a1e`` makes
+release 1.3's sign-off wait for release 1.2's, so that at most three
+sign-offs of the run overlap, and changes nothing else that a release
+builds.
+
+Run F11 was one ``make -k signoff RECORD=--record`` at commit ``abb8a1e`` in
+a fresh clone with an empty build folder and the lock beside it, on 14
+threads, from 16:13 UTC. CI (1,922 s), the end of a ``--release`` sign-off
+of S5 and the low-priority DRC run X3 ran beside its layouts. Its sign-offs
+ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS lazurite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_1p2: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_1p3: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every sign-off ran in ``func`` and ``shift`` at every corner with nothing
+pending, releases 2.0, 1.2 and 1.3 with the kit's main and extra DRC rules,
+and ``lock`` passed in all five. Releases 1.0 to 1.2 gave F9's figures
+again: ``runs/signoff.csv`` kept their rows and gained release 1.3's, and
+release 1.2's final DEF has F9's SHA-256. Release 1.3's final DEF and
+database are those of trial S5 (same SHA-256).
+
+Every own check passed on all five releases, and each fault case failed as
+it must (``runs/f11_signoff.txt``). On release 1.3 the clock-tree check and
+scan shift left out the 63 spare flip-flops, the spare check passed its ten
+targets, the macro places matched release 1.2's, and ``make drc-markers``
+read 9 reports and 0 markers, as on releases 2.0 and 1.2. make ended, with
+exit 0:
+
+.. code-block:: text
+
+   layouts 1.0 and 1.1: exit 0, releases 1.0 and 1.1: exit 0, release 2.0 sign-off: exit 0,
+   release 2.0 own checks: exit 0, release 1.2 sign-off: exit 0, release 1.2 own checks: exit 0,
+   release 1.3 sign-off: exit 0, release 1.3 own checks: exit 0, 136 minutes
+
+The run took 137.5 minutes from 16:13:41 to 18:31:13 UTC (make's own count
+rounds down). ``signoff run --release`` of release 1.3 on F11's build ended
+``SIGNOFF PASS lazurite_1p3: 31 passed``; it leaves the extra DRC rules out,
+as ``signoff`` does at release for a design of over 10,000 cells, so the
+extra rules count from F11's own sign-off.
+
+Open for release 1.3: the items listed for all releases in the README, and
+the spare items of design review section 5 (Z3, Z6, Z7, Z10, Z11).

@@ -96,6 +96,19 @@ F9     ``dddd7ca``, release 1.0   sign-off    +0.261     0.0         +0.043     
 F9     ``dddd7ca``, release 1.1   sign-off    +0.261     0.0         +0.044     --        0      791,987       releases.rst
 F9     ``dddd7ca``, release 2.0   sign-off    +0.287     0.0         +0.027     --        0      795,281       releases.rst
 F9     ``dddd7ca``, release 1.2   sign-off    +0.220     0.0         +0.068     --        0      795,725       releases.rst
+S1     1.3 on 1.2's placement     placement   --         --          --         --        --     --            r1p3.rst
+S2     1.3 ECO, eight threads     ECO         --         --          --         --        0      --            r1p3.rst
+S3     1.3, tie names clash       ECO         -0.078     -0.118      +0.025     --        0      --            r1p3.rst
+S4     1.3, 60 clusters           sign-off    +0.216     0.0         +0.069     --        0      809,224       r1p3.rst
+S5     ``6030db9``, 63 clusters   ECO         -0.097     -0.173      +0.025     --        0      --            r1p3.rst
+S5     ``6030db9``, 63 clusters   sign-off    +0.198     0.0         +0.069     --        0      810,356       r1p3.rst
+F10    ``6030db9``, all five      stopped     --         --          --         --        --     --            releases.rst
+F11    ``abb8a1e``, release 1.0   sign-off    +0.261     0.0         +0.043     --        0      789,476       releases.rst
+F11    ``abb8a1e``, release 1.1   sign-off    +0.261     0.0         +0.044     --        0      791,987       releases.rst
+F11    ``abb8a1e``, release 2.0   sign-off    +0.287     0.0         +0.027     --        0      795,281       releases.rst
+F11    ``abb8a1e``, release 1.2   sign-off    +0.220     0.0         +0.068     --        0      795,725       releases.rst
+F11    ``abb8a1e``, release 1.3   sign-off    +0.198     0.0         +0.069     --        0      810,356       releases.rst
+X3     F7's release 1.1 GDS       sign-off    --         --          --         --        0      --            fulldeck.rst
 =====  =========================  ==========  =========  ==========  =========  ========  =====  ============  ==========================
 
 Area is the synthesized netlist with macros for T1, ``report_design_area``
@@ -122,4 +135,12 @@ detailed routing, and M2's ECO row gives the flow's own final figures on the
 layout that went to sign-off. M2's sign-off failed ``electrical`` and its
 own clock-tree check failed at slow; M3 passed both (``SIGNOFF PASS
 lazurite_1p2: 30 passed``), and F9 rebuilt all four releases from an empty
-build folder, release 1.2 with M3's final DEF.
+build folder, release 1.2 with M3's final DEF. S1 to S5 are release 1.3's
+trials (runs/r1p3.rst). S1 placed the clusters and decap cells on release
+1.2's placed database, which CI builds, and S2 to S5 on its routed database
+in scratch folders (S2, eight threads) and in ``build/r1p3`` (S3 to S5, 14
+threads). The ECO rows give the flow's own final figures, whose extraction
+reads setup about 0.29 ns below sign-off's, as in release 1.2's M3 row.
+S4's sign-off failed ``frozen`` on its 60 spare flip-flops before their
+exception, and S5's failed only ``record``, since ``runs/signoff.csv`` had no
+row for release 1.3 yet.

@@ -42,6 +42,28 @@ lazurite_1p2,setup_slack_ns,0.220423
 lazurite_1p2,synth_cells,40378
 lazurite_1p2,timed_endpoints,19876
 lazurite_1p2,wire_length_um,2.48429e+06
+lazurite_1p3,bench_full_end_ns,107607
+lazurite_1p3,bench_full_start_ns,54185.1
+lazurite_1p3,bench_half_end_ns,214425
+lazurite_1p3,bench_half_start_ns,771.7
+lazurite_1p3,bench_idle_end_ns,37212.4
+lazurite_1p3,bench_idle_start_ns,2432.4
+lazurite_1p3,bench_lane_samples_per_cycle,1
+lazurite_1p3,bench_max_latency_cycles,9
+lazurite_1p3,cell_area_um2,810356
+lazurite_1p3,core_area_um2,2.47272e+06
+lazurite_1p3,die_area_um2,2.67081e+06
+lazurite_1p3,die_aspect_ratio,1.50007
+lazurite_1p3,excepted_endpoints,1292
+lazurite_1p3,exceptions,16
+lazurite_1p3,hold_slack_ns,0.06897
+lazurite_1p3,max_delays_ns,8
+lazurite_1p3,period_ns,8.695
+lazurite_1p3,power_mw,20.839
+lazurite_1p3,setup_slack_ns,0.197873
+lazurite_1p3,synth_cells,40378
+lazurite_1p3,timed_endpoints,19876
+lazurite_1p3,wire_length_um,2.49439e+06
 lazurite_compact,bench_full_end_ns,107607
 lazurite_compact,bench_full_start_ns,54185.1
 lazurite_compact,bench_half_end_ns,214425
