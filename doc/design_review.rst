@@ -541,14 +541,13 @@ or stay open as listed.
 |      | which holds 60 clusters, passes scan_coverage with 60 left out. On release |        |
 |      | 1.2, without the option, the floorplan check gives its F9 lines unchanged. |        |
 +------+----------------------------------------------------------------------------+--------+
-| Z3   | CI passed in a fresh clone with an empty HOME at 6030db9 in 2,400 s and at | open   |
-|      | abb8a1e in 1,922 s, each beside a run of make signoff. Release 1.3's part  |        |
-|      | reuses release 1.2's placed database, and its insertion took 10 s. CI's    |        |
-|      | time alone was not measured, and under that load it was over the 20-minute |        |
-|      | aim.                                                                       |        |
+| Z3   | CI passed in a fresh clone with an empty HOME at c983db9 in 571 s with     | met    |
+|      | the machine to itself, and at 6030db9 and abb8a1e in 2,400 s and 1,922 s   |        |
+|      | beside runs of make signoff. Release 1.3's part reuses release 1.2's       |        |
+|      | placed database, and its insertion took 10 s.                              |        |
 +------+----------------------------------------------------------------------------+--------+
 | Z4   | The only exception, spare_*_sdfrbpq_1_*, was added after S4's frozen       | met    |
-|      | printed 60 added spare flip-flops; S5 and F10 pass frozen with clock_tree: |        |
+|      | printed 60 added spare flip-flops; S5 and F11 pass frozen with clock_tree: |        |
 |      | frozen.except allows 63 changes.                                           |        |
 +------+----------------------------------------------------------------------------+--------+
 | Z5   | make macro-places: all five macros at release 1.2's origin and             | met    |

@@ -307,4 +307,4 @@ as ``signoff`` does at release for a design of over 10,000 cells, so the
 extra rules count from F11's own sign-off.
 
 Open for release 1.3: the items listed for all releases in the README, and
-the spare items of design review section 5 (Z3, Z6, Z7, Z10, Z11).
+the spare items of design review section 5 (Z6, Z7, Z10, Z11).
