@@ -5,8 +5,8 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# Ceiling on synthesized cells: twice the planned 33,000
-cells = 66000
+# Planned size from the requirements, about 33,000 cells
+cells = 33000
 
 # -----------------------------------------------------------------------------
 # Electrical and layout limits
