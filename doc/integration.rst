@@ -328,9 +328,9 @@ chip level.
 The block has eight scan chains, shifted in mode ``shift`` with ``scan_en``
 and ``scan_mode`` high and both clocks at 40 ns. In scan mode ``rst_n``
 bypasses the reset synchronizers and drives every compute-domain reset
-directly, so the tester must hold it inactive while the chains shift. Every
-clock gate is enabled by ``scan_en``. The table gives the chains as
-``make scan-shift`` shifted them end to end on the F6 netlist.
+directly, so the tester must hold ``rst_n`` and ``hresetn`` high while the
+chains shift. Every clock gate is enabled by ``scan_en``. The table gives the
+chains as ``make scan-shift`` shifted them end to end on the F6 netlist.
 
 =====  ======  =====
 Chain  Clock   Flops

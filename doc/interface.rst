@@ -62,8 +62,9 @@ beat is accepted nor uses ``bf_data`` and the tags while ``bf_ready`` is low.
   most one beat is accepted every two cycles.
 * It is low while the output credit is used up. A pulse-3 imaging beat is
   counted from its acceptance until the uplink accepts its output beat, and at
-  most 7 + ``LANES`` (8 at ``LANES`` = 1) are counted at any time. The credit is checked whenever the expected
-  pulse is 3, or pulse 2 has three lines done, in an imaging sequence.
+  most 7 + ``LANES`` (8 at ``LANES`` = 1) are counted at any time. The
+  credit is checked whenever the expected pulse is 3 in an imaging sequence,
+  that is from the edge that takes the last beat of pulse 2.
 
 With ``up_ready`` held high, the credit never stops a full-rate stream (one
 beat every cycle at ``LANES`` = 2, one every two cycles at ``LANES`` = 1).
@@ -97,7 +98,8 @@ line after that line's pulse 3 has been taken.
 -----------------
 
 An accepted beat that is not taken is dropped. It is not stored, the TAGERR
-count increases by 1 (saturating at 0xFFFF), and nothing else changes. A
+count increases by 1 (saturating at 0xFFFF), and nothing else changes. The
+count increases at the ``clk`` edge after the one that accepts the beat. A
 dropped beat is accepted like any other, so it does not stall the stream, and
 ``bf_ready`` follows the rules of section 2.1. It takes no output credit.
 
@@ -235,7 +237,8 @@ current sequence and makes the next one a calibration. Release 1.4 adds bit
 5.3 STATUS
 ----------
 
-STATUS shows the sequence state and the result of the solves.
+STATUS shows the sequence state and the result of the solves. Bits [8:0]
+change at the ``clk`` edge that takes the beat that changes them.
 
 =======  ========================  ==============================================================
 Bits     Name                      Meaning
@@ -355,14 +358,17 @@ and is not. A sum that rounds to exactly 32767 or -32768 is not saturated. A
 sample saturated in both I and Q counts once. Calibration sequences produce
 no output samples and never change the count.
 
-A sample is counted when it leaves the combiner, before the skid buffer, so
-a sample waiting for ``up_ready`` is already counted. The edge that loads the
-sample's beat into ``up_data`` or the skid buffer sets the saturation flag,
-and the next edge adds the flag to SATCNT. Seen at the ports, a sample is
-included in SATCNT from the first ``clk`` edge after its output beat is first
-offered with ``up_valid`` high, or earlier when the beat waits in the skid
-buffer. At ``LANES`` = 2 two samples can be counted in one cycle. The
-count stops at 0xFFFF and stays there until it is cleared.
+A sample is counted when it leaves the combiner, before the skid buffer, so a
+sample waiting for ``up_ready`` is already counted. The saturation flag rises
+at the edge after the sample reaches the E6 result registers (specification,
+section 3.2), which is the edge that loads its beat into ``up_data`` or the
+skid buffer, except for sample 0 at ``LANES`` = 1, one edge earlier. The next
+edge adds the flag to SATCNT. Seen at the ports, a sample is included in
+SATCNT from the first ``clk`` edge after its output beat is first offered with
+``up_valid`` high (one edge earlier for sample 0 at ``LANES`` = 1), or earlier
+when the beat waits in the skid buffer. At ``LANES`` = 2 two samples can be
+counted in one cycle. The count stops at 0xFFFF and stays there until it is
+cleared.
 
 Any write to SATCNT clears it, whatever the write data. The register file
 performs every access in one ``clk`` cycle, its access cycle, and reads and

@@ -191,8 +191,8 @@ uplink accepts its output beat. A beat may be accepted only if the count,
 including beats accepted at the same edge, stays at or below ``OUT_DEPTH``.
 Because ``bf_ready`` is a flip-flop, the decision is taken one cycle ahead.
 The offered tags are not known then, so ``bf_ready`` is withheld whenever the
-expected pulse is 3 (or pulse 3 can start in the next cycle) in imaging mode
-and no credit is left.
+expected pulse is 3 (from the edge that takes the last beat of pulse 2) in
+imaging mode and no credit is left.
 
 With ``up_ready`` held high a full-rate stream is never throttled. At
 ``LANES`` = 2 a beat taken at E0 is released at E8, so after any edge the
@@ -536,10 +536,10 @@ assertion needs no clock edge.
 A reset of the compute domain alone (``rst_n`` low, ``hresetn`` high) returns
 the compute domain to idle. The sequence state returns to pulse 1 with no
 lines done, no sequence active, imaging mode and no calibration pending. The
-weights return to their reset values, and the CODE, TAGERR and status bits
-are cleared. Beats and output beats in flight are lost, the output credit
-returns to 8 and ``bf_ready`` and ``up_valid`` are low. The SRAM contents are
-kept but are not used before they are written again. The bridge answers an
+weights return to their reset values, and the CODE, TAGERR and status bits are
+cleared. Beats and output beats in flight are lost, the output credit returns
+to 7 + ``LANES`` and ``bf_ready`` and ``up_valid`` are low. The SRAM contents
+are kept but are not used before they are written again. The bridge answers an
 access in flight whose acknowledge it has not yet seen, and every new access,
 with an ERROR response until it sees the compute domain out of reset. An
 access whose acknowledge it has already seen ends OKAY, because it was
@@ -854,9 +854,9 @@ The register file counts the flags of all lanes into the 16-bit register
 A write to SATCNT loads the flags of its own cycle in place of the sum, so a
 sample that meets the write is kept, as a dropped beat is for TAGERR. The
 register file's gate enable includes the flags. The flag rises at the edge
-that loads the sample's beat into ``up_data`` or the skid buffer (the edge
-after the sample reaches the E6 result registers), and the count takes it at
-the next edge.
+after the sample reaches the E6 result registers, which is the edge that loads
+its beat into ``up_data`` or the skid buffer, except for sample 0 at
+``LANES`` = 1, one edge earlier. The count takes it at the next edge.
 
 The table lists the registers and gate enables that release 1.1 changes.
 
