@@ -114,3 +114,15 @@ passed, and each release's reports hold the same markers:
    FAIL  NW.b1  258 markers, u_buf1+u_buf2
 
 The rows stay, and name release 1.4 as a replacement too.
+
+Run X5 read the main-rule reports of run F14's own sign-offs of releases
+1.0 and 1.1 in the same way, with ``signoff`` still 1.6d. Both ``drc``
+checks passed, and each release's reports hold the same markers:
+
+.. code-block:: text
+
+   3 reports, 1546 markers
+   FAIL  M2.b  1288 markers, u_buf1+u_buf2
+   FAIL  NW.b1  258 markers, u_buf1+u_buf2
+
+The rows stay.

@@ -395,3 +395,59 @@ F13 had ended. Commits after ``2979ae9`` change only records and documents.
 
 Open for release 1.4: the items listed for all releases in the README, and
 row V13 of the design review.
+
+7 Size bar
+==========
+
+The locked limits of every release set ``cells = 33000``, the planned size,
+so sign-off's ``size`` check passes at most 49,500 synthesized cells (1.5
+times the setting), buffers and ties aside. Commit ``1786a27`` took the five
+limits files in; it changes their ``cells`` line and its comment, and no
+design, flow or test file.
+
+Run Q1 ran ``signoff run --only lock,size`` at ``1786a27`` on each of the
+seven configurations, on the synthesis that make builds for each (27 to 29 s
+a run of ``flow/synth.tcl``; releases 2.0, 1.2 and 1.3 copy release 1.1's).
+Every one ended ``SIGNOFF PARTIAL ... 2 passed`` with both checks passed:
+
+=========================  =======  ============================  ==========  =========
+Configuration              Release  ``size`` (at most 49,500)     All cells   Registers
+=========================  =======  ============================  ==========  =========
+``lazurite``               1.0      38,283                        40,278      4,463
+``lazurite_eco``           1.1      38,379                        40,378      4,480
+``lazurite_eco_fulldeck``  1.1      38,379                        40,378      4,480
+``lazurite_compact``       2.0      38,379                        40,378      4,480
+``lazurite_1p2``           1.2      38,379                        40,378      4,480
+``lazurite_1p3``           1.3      38,379                        40,378      4,480
+``lazurite_1p4``           1.4      38,147                        40,135      4,481
+=========================  =======  ============================  ==========  =========
+
+Run F14 was one ``make -k signoff RECORD=--record`` at commit ``21c7394``
+(the limits of ``1786a27`` and corrected documents) in a fresh clone with an
+empty build folder and the lock beside it, on 14 threads, from 10:45:17 to
+13:57:16 UTC (192.0 minutes; make printed 191), with CI beside it at low
+priority. It ended with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS lazurite: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_1p2: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_1p3: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS lazurite_1p4: 30 passed; not applicable: rebuilt, levels, faults, record
+   layouts 1.0 and 1.1: exit 0, releases 1.0 and 1.1: exit 0, release 2.0 sign-off: exit 0,
+   release 2.0 own checks: exit 0, release 1.2 sign-off: exit 0, release 1.2 own checks: exit 0,
+   release 1.3 sign-off: exit 0, release 1.3 own checks: exit 0, release 1.4 layout: exit 0,
+   release 1.4 sign-off: exit 0, release 1.4 own checks: exit 0, 191 minutes
+
+Every sign-off ran in ``func`` and ``shift`` at every corner with nothing
+pending, and ``lock`` and ``size`` passed in all six with Q1's counts.
+``runs/signoff.csv`` was written back unchanged, so every release gave
+F13's figures again. The own checks and fault cases printed the same lines
+as in F13 (``runs/f14_signoff.txt``). Release 1.2 reached its GDS in 71
+minutes, release 1.3 in 81 and release 1.4 in 112. X5 read F14's DRC
+reports of releases 1.0 and 1.1 (runs/fulldeck.rst).
+
+CI (``.ci/run`` in a fresh clone with an empty HOME) passed at ``21c7394``
+in 5,815 s beside F14, from 10:45:55 to 12:22:50 UTC.

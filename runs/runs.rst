@@ -123,6 +123,14 @@ F13    ``2979ae9``, release 2.0   sign-off    +0.287     0.0         +0.027     
 F13    ``2979ae9``, release 1.2   sign-off    +0.220     0.0         +0.068     --        0      795,725       releases.rst
 F13    ``2979ae9``, release 1.3   sign-off    +0.198     0.0         +0.069     --        0      810,356       releases.rst
 F13    ``2979ae9``, release 1.4   sign-off    +0.198     0.0         +0.069     --        0      810,356       releases.rst
+Q1     ``1786a27``, all seven     synthesis   --         --          --         --        --     --            releases.rst
+F14    ``21c7394``, release 1.0   sign-off    +0.261     0.0         +0.043     --        0      789,476       releases.rst
+F14    ``21c7394``, release 1.1   sign-off    +0.261     0.0         +0.044     --        0      791,987       releases.rst
+F14    ``21c7394``, release 2.0   sign-off    +0.287     0.0         +0.027     --        0      795,281       releases.rst
+F14    ``21c7394``, release 1.2   sign-off    +0.220     0.0         +0.068     --        0      795,725       releases.rst
+F14    ``21c7394``, release 1.3   sign-off    +0.198     0.0         +0.069     --        0      810,356       releases.rst
+F14    ``21c7394``, release 1.4   sign-off    +0.198     0.0         +0.069     --        0      810,356       releases.rst
+X5     F14's 1.0 and 1.1 reports  sign-off    --         --          --         --        0      --            fulldeck.rst
 =====  =========================  ==========  =========  ==========  =========  ========  =====  ============  ==========================
 
 Area is the synthesized netlist with macros for T1, ``report_design_area``
@@ -164,4 +172,8 @@ release 1.3's routed database on 14 threads: N1's row gives the placement
 estimate of the ECO paths alone, the DRC column of N2, N3 and N5 gives the
 router's or sign-off's count, and N6's row the flow's own final figures. F13
 rebuilt all six releases from an empty build folder (runs/releases.rst,
-section 6), and X4 read the DRC reports of its releases 1.0 and 1.1.
+section 6), and X4 read the DRC reports of its releases 1.0 and 1.1. Q1
+ran sign-off's ``lock`` and ``size`` checks alone on the synthesis of every
+configuration under the limits of ``1786a27``, F14 rebuilt all six releases
+under them (runs/releases.rst, section 7), and X5 read F14's DRC reports of
+releases 1.0 and 1.1.
