@@ -446,8 +446,12 @@ pending, and ``lock`` and ``size`` passed in all six with Q1's counts.
 ``runs/signoff.csv`` was written back unchanged, so every release gave
 F13's figures again. The own checks and fault cases printed the same lines
 as in F13 (``runs/f14_signoff.txt``). Release 1.2 reached its GDS in 71
-minutes, release 1.3 in 81 and release 1.4 in 112. X5 read F14's DRC
-reports of releases 1.0 and 1.1 (runs/fulldeck.rst).
+minutes, release 1.3 in 81 and release 1.4 in 112. ``signoff run
+--release`` of release 1.4 on F14's build ended ``SIGNOFF PASS
+lazurite_1p4: 31 passed`` (13:58 to 14:10 UTC). X5 read F14's DRC reports
+of releases 1.0 and 1.1 (runs/fulldeck.rst).
 
 CI (``.ci/run`` in a fresh clone with an empty HOME) passed at ``21c7394``
-in 5,815 s beside F14, from 10:45:55 to 12:22:50 UTC.
+in 5,815 s beside F14, from 10:45:55 to 12:22:50 UTC, and at ``224eebe``
+in 942 s with the machine to itself, from 14:10:20 to 14:26:02 UTC.
+Commits after ``21c7394`` change only records and documents.
